@@ -8,7 +8,7 @@ CHECK_STAGES := 6_final 5_route 4_cts 3_place
 # Latest database of a level, else its placed one, which the check then
 # reports as missing: $(call latest_odb,LEVEL)
 latest_odb = $(or $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/results/asap7/$(1)/$(CHECK_VARIANT_$(1))/$(stage).odb))),build/$(1)/results/asap7/$(1)/base/3_place.odb)
-CHECK_VARIANT_line_pair := base
+CHECK_VARIANT_line_pair := eco
 CHECK_VARIANT_txenc := base
 
 # Run a check on a bad input. Exit 1 is the check's own FAIL, and exit 2

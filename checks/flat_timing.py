@@ -31,7 +31,7 @@ def say(text):
 
 
 # the flow variant that holds each level's final database
-VARIANTS = {"line_pair": "base", "txenc": "base"}
+VARIANTS = {"line_pair": "eco", "txenc": "base"}
 
 
 # results folders given on the command line, by level

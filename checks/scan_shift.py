@@ -11,7 +11,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-RESULTS = {"line_pair": os.path.join(ROOT, "build", "line_pair", "results", "asap7", "line_pair", "base"),
+RESULTS = {"line_pair": os.path.join(ROOT, "build", "line_pair", "results", "asap7", "line_pair", "eco"),
            "txenc": os.path.join(ROOT, "build", "txenc", "results", "asap7", "txenc", "base")}
 LIBERTY_GROUPS = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
 FLAVOURS = ("LVT", "RVT", "SLVT")

@@ -198,6 +198,29 @@ flop that follows the partitions' last hop, so no port accepts a transfer
 while the logic behind it is in reset. The edge counts are in
 :doc:`interface`.
 
+Repair margins
+--------------
+
+The flow repairs against its own extraction and sign-off times with its
+own, with 5% OCV, so each level repairs with a margin taken from the gap
+between the flow's last report and sign-off on the partition's second
+route (runs/08):
+
+============ ============== ============== ========== ==========================
+Check        flow read      sign-off read  gap        margin in the flow
+============ ============== ============== ========== ==========================
+setup, SS    +0.09 ps       -9.3 ps        9.4 ps     15 ps
+hold, FF     +3.3 ps        +3.3 ps        0          10 ps in a partition
+                                                      (4 to 6 ps for flat timing)
+hold, FF,    +5 ps          -3.1 ps        8.1 ps     12 ps
+top                         (runs/11)
+slew, FF     at most 320 ps 325.4 ps       1.7%       10% under the limit
+============ ============== ============== ========== ==========================
+
+Hold inside a partition reads 4 to 6 ps worse in flat timing across the
+hierarchy than in the partition alone, so the partition keeps that much on
+top of the gap. The top's hold margin is its own gap with 4 ps to spare.
+
 Partition timing budgets
 ------------------------
 
@@ -217,7 +240,11 @@ power-only layers, fed from bumps at most 50 um apart. The IR check models
 them as pad-sized source areas on the M9 straps.
 
 The 3% static IR-drop limit per rail is shared, because the drops of the two
-levels add: 0.5% inside a partition and 2.5% at the top. The table macros
+levels add. At RTL freeze the shares were set on the drops measured then
+(0.61% inside a partition and 1.30% at the top): 1.0% inside a partition
+and 2.0% at the top. The two shares take the whole 3%, so the bumps are
+ideal sources in the check and the drop outside the block belongs to the
+chip's own supply budget. The table macros
 alone put about 2.0 W/mm2 into a partition (8 times 3 mW on 108.5 um
 square), and the top carries all of it.
 The check assumes 3 mW per table macro and 6 mW per queue macro, and the top

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/line_pair/results/asap7/line_pair/base/1_2_yosys.v"
-odb = "build/line_pair/results/asap7/line_pair/base/6_final.odb"
-gds = "build/line_pair/results/asap7/line_pair/base/6_final.gds"
+odb = "build/line_pair/results/asap7/line_pair/eco/6_final.odb"
+gds = "build/line_pair/results/asap7/line_pair/eco/6_final.gds"
 
 # modes
 [[mode]]

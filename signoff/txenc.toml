@@ -10,7 +10,7 @@ patience = 3
 # them at another build with -D pair_views=, pair_results= or top_results=.
 [vars]
 pair_views = "build/line_pair/views"
-pair_results = "build/line_pair/results/asap7/line_pair/base"
+pair_results = "build/line_pair/results/asap7/line_pair/eco"
 top_results = "build/txenc/results/asap7/txenc/base"
 
 [files]

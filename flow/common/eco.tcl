@@ -1,10 +1,8 @@
 # Timing ECO on a routed database
 
 # Run through ORFS in the ECO's flow variant, with ECO_SOURCE naming the
-# routed variant's results folder and ECO_SDC the constraints. It repairs
-# slew, setup and hold against the final extraction, reroutes only the nets
-# that changed, and writes 6_1_fill.odb, from which ORFS writes the final
-# views and the GDS.
+# routed variant's results folder and ECO_SDC the constraints. Writes
+# 6_1_fill.odb, from which ORFS writes the final views and the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -21,12 +19,18 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
-puts "eco: before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
+proc eco_report {stage} {
+  puts "eco: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before repair"
 
-# Note each net's pins and their places, to find the nets that change.
+# Note each net's pins and their places, to find the nets that change. A
+# threshold-voltage swap keeps the footprint and the pins, so the master is
+# left out.
 proc eco_net_state {block} {
   set state {}
   foreach net [$block getNets] {
@@ -34,7 +38,8 @@ proc eco_net_state {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
+        [[$inst getMaster] getWidth]]
     }
     dict set state [$net getName] [lsort $pins]
   }
@@ -43,12 +48,26 @@ proc eco_net_state {block} {
 set before [eco_net_state $block]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair with every cell locked, so that legalizing moves only the new and
-# resized cells. Unlocked, it moved their neighbours too, and 635 nets had
-# to be routed again, with 1,718 violations after the router's first pass.
+# Swap threshold voltages first
+# swapMaster between flavours of one cell keeps every pin and shape, so
+# these repairs need no new routing.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+puts "eco: $swapped cells swapped to another threshold voltage"
+eco_report "after the threshold-voltage swaps"
+
+# Repair the rest with every cell locked
+# Legalizing then moves only new and resized cells. Unlocked, it moved
+# their neighbours too, and 635 nets lost their wires.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -59,12 +78,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-# a removed cell is gone from the design, and a resized one may move
+
+# Free the resized cells for legalizing
 foreach name $locked {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] ne [dict get $masters $name]} {
+  if {$inst ne "NULL" && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -77,50 +97,24 @@ foreach name $locked {
 }
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved, and of every net
-# on a cell within ECO_RIPUP_UM of a new or resized cell, and route them
-# again. With only the changed nets free, the router found pins beside the
-# new cells without an access point (DRT-1231).
+# Drop the wires of every net whose pins changed or moved
 set after [eco_net_state $block]
 set reroute {}
-set boxes {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  dict set reroute $name 1
-}
-set reach [ord::microns_to_dbu $::env(ECO_RIPUP_UM)]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} continue
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  lassign [$inst getLocation] x y
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-          dict set reroute [$net getName] 1
-        }
-      }
-      break
-    }
-  }
-}
-dict for {name flag} $reroute {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  lappend reroute $name
 }
-puts "eco: [dict size $reroute] nets to route again, [llength $boxes] new or resized cells"
 global_route -end_incremental
+puts "eco: [llength $reroute] nets to route again"
 
+# Route the changed nets
+# Where a pin beside a new cell has no access point, the router stops with
+# DRT-1231 on a net that did not change. Drop that net's wires as well and
+# route again.
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
@@ -128,7 +122,33 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+if {![llength $reroute]} {
+  puts "eco: no net changed, so detailed routing is skipped"
+} else {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      utl::error FLW 981 "eco: detailed routing failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 982 "eco: DRT-1231 names $pin_name, whose instance the design does not hold"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    puts "eco: DRT-1231 at $pin_name, so [$net getName] loses its wires too"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    lappend reroute [$net getName]
+  }
+  puts "eco: [llength $reroute] nets routed again"
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

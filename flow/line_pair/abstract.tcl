@@ -16,6 +16,7 @@ proc read_parasitics {spef} {
     read_spef $spef
   } else {
     puts "abstract: no $spef, estimating parasitics from placement"
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
 }
@@ -32,6 +33,28 @@ read_parasitics $spef
 
 # write the views
 set_clock_latency -source 0 [all_clocks]
+
+# Write the registers' clock arrival behind the clock pin at this corner,
+# which the top balances its own tree against.
+set arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  }
+}
+if {![llength $arrivals]} {
+  utl::error FLW 971 "abstract: no register clock pin found"
+}
+set clock_file $::env(LINE_PAIR_VIEWS)/line_pair_clock_$corner.txt
+set handle [open $clock_file w]
+puts $handle "# line_pair register clock arrival behind clk_core at $corner, in ps, from $stem"
+puts $handle [format "insertion_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $handle [format "insertion_min_ps %.1f" [tcl::mathfunc::min {*}$arrivals]]
+puts $handle [format "insertion_max_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
+puts $handle "registers [llength $arrivals]"
+close $handle
+puts "abstract: wrote $clock_file"
+
 write_timing_model -library_name line_pair_$corner -cell_name line_pair $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib
 puts "abstract: wrote $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib"
 if {$corner eq "slow"} {

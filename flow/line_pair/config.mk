@@ -71,7 +71,13 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 # places. Global placement without pins is skipped, since pins.tcl has
 # placed every pin, so the chains are stitched after the full one.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(LINE_PAIR_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LINE_PAIR_DIR)/global_place.tcl
+
+# port registers
+# global_place.tcl first moves every port register beside its pin
+# (flow/common/port_registers.tcl); the clock, reset and test ports reach
+# no register's D pin or are left alone here.
+export PORT_REGISTER_SKIP = clk_core rst_n scan_en test_mode scan_in* scan_out*
 
 # Keep 2 um around every macro. The platform's 10 um would not leave the
 # tone pipeline its middle band.
@@ -94,8 +100,15 @@ export PRE_CTS_TCL = $(LINE_PAIR_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LINE_PAIR_DIR)/post_cts.tcl
 
-# repair
-# Repair hold 10 ps past zero, since hold inside a block reads a few ps worse
-# in the top's flat timing than alone.
+# repair margins, from the gap between the flow's final report and sign-off
+# on the second route (see doc/plan.rst, Repair margins):
+# - setup: the flow read +0.09 ps where sign-off read -9.3 ps, a gap of
+#   9.4 ps; 15 ps covers it with 5 ps to spare.
+# - hold: the flow and sign-off both read +3.3 ps at FF; the margin keeps
+#   the 4 to 6 ps by which flat timing reads hold worse inside a block, and
+#   4 ps more.
+# - slew: sign-off read 325.4 ps at FF on pins the flow left at or under
+#   the 320 ps limit, 1.7% over; repair_design works to 10% under it.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 10

@@ -48,12 +48,11 @@ line_pair-route: line_pair-cts
 line_pair-final: line_pair-route
 	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),$(LINE_PAIR_FLOW_ARGS) finish)
 
-# Timing ECO on the routed partition, in flow variant eco: repairs slew
-# with 5% of margin and setup with 15 ps against the final extraction,
-# routes the changed nets again and writes the final views and GDS there.
-# Hold, which met with margin, is repaired only below zero, since its
-# buffers crowded the router in the first attempts (runs/10). The views,
-# checks and sign-off read the base variant until the ECO is signed off.
+# Timing ECO on the routed partition, in flow variant eco, which is the
+# partition that the views, the checks, the top and sign-off read. It
+# swaps threshold voltages first, then repairs slew, setup and hold with
+# the flow's margins against the final extraction, routes again only the
+# nets whose pins changed and writes the final views and GDS there.
 LINE_PAIR_ECO := $(LINE_PAIR_WORK)/results/asap7/line_pair/eco
 line_pair_eco_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=eco $(1))
 line_pair-eco: line_pair-final
@@ -63,7 +62,7 @@ line_pair-eco: line_pair-final
 	cp $(LINE_PAIR_RESULTS)/scan_chains.txt $(LINE_PAIR_ECO)/scan_chains.txt
 	$(call line_pair_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(abspath $(LINE_PAIR_RESULTS)) ECO_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC)) \
-	  ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 ECO_RIPUP_UM=1)
+	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10)
 	$(call line_pair_eco_orfs,do-6_report do-gds)
 
 # Rerun from a stage, for example make line_pair-clean-floorplan line_pair-place
@@ -71,12 +70,17 @@ line_pair-clean-%:
 	$(call line_pair_orfs,clean_$*)
 
 # Write timing views in one session a corner, since with several corners
-# loaded every view gets the slow clock-to-output.
+# loaded every view gets the slow clock-to-output. They come from the ECO's
+# database, or from an earlier stage of the base variant, for example
+# make line_pair-abstract ABSTRACT_VARIANT=base ABSTRACT_SOURCE=4_cts
+# LINE_PAIR_VIEWS=build/line_pair/views_cts
 ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_VARIANT ?= eco
 line_pair-abstract:
 	mkdir -p $(LINE_PAIR_VIEWS)
 	for corner in slow typ fast; do \
-	  $(call line_pair_orfs,run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/line_pair/abstract.tcl \
+	  $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_THREADS),FLOW_VARIANT=$(ABSTRACT_VARIANT) \
+	    run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/line_pair/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner LINE_PAIR_ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	    LINE_PAIR_VIEWS=$(abspath $(LINE_PAIR_VIEWS))) || exit 1; \
 	done
@@ -111,15 +115,15 @@ line_pair-early:
 # Shift a pattern through both chains of the final netlist.
 LINE_PAIR_SCAN_OUT := build/line_pair/scan_check
 line_pair-scan-check:
-	$(PYTHON_EXE) checks/scan_shift.py --level line_pair --netlist $(LINE_PAIR_RESULTS)/6_final.v \
-	  --chains $(LINE_PAIR_RESULTS)/scan_chains.txt --out $(LINE_PAIR_SCAN_OUT)
+	$(PYTHON_EXE) checks/scan_shift.py --level line_pair --netlist $(LINE_PAIR_ECO)/6_final.v \
+	  --chains $(LINE_PAIR_ECO)/scan_chains.txt --out $(LINE_PAIR_SCAN_OUT)
 
 # Run the shift check on a copy with chain 1 cut, where it must fail (exit 1).
 line_pair-scan-check-fault:
 	mkdir -p $(LINE_PAIR_SCAN_OUT)/cut
-	$(PYTHON_EXE) tests/cases/scan/cut_chain.py --netlist $(LINE_PAIR_RESULTS)/6_final.v \
-	  --chains $(LINE_PAIR_RESULTS)/scan_chains.txt --out $(LINE_PAIR_SCAN_OUT)/cut/6_final_cut.v
+	$(PYTHON_EXE) tests/cases/scan/cut_chain.py --netlist $(LINE_PAIR_ECO)/6_final.v \
+	  --chains $(LINE_PAIR_ECO)/scan_chains.txt --out $(LINE_PAIR_SCAN_OUT)/cut/6_final_cut.v
 	status=0; $(PYTHON_EXE) checks/scan_shift.py --level line_pair --netlist $(LINE_PAIR_SCAN_OUT)/cut/6_final_cut.v \
-	  --chains $(LINE_PAIR_RESULTS)/scan_chains.txt --out $(LINE_PAIR_SCAN_OUT)/cut || status=$$?; \
+	  --chains $(LINE_PAIR_ECO)/scan_chains.txt --out $(LINE_PAIR_SCAN_OUT)/cut || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "line_pair-scan-check-fault: exit $$status, wanted 1 (FAIL)"; exit 1; fi; \
 	echo "line_pair-scan-check-fault: the cut chain failed, as it must"

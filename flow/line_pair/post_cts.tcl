@@ -60,6 +60,32 @@ foreach entry $::line_pair_macro_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Report how closely the tree's buffers stand, for the drop map
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend clock_buffers [list [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set radius [ord::microns_to_dbu 3.0]
+set largest 0
+foreach a $clock_buffers {
+  lassign $a master x y
+  set group 0
+  foreach b $clock_buffers {
+    lassign $b other bx by
+    if {abs($bx - $x) + abs($by - $y) <= $radius} {
+      incr group
+    }
+  }
+  set largest [expr {max($largest, $group)}]
+}
+set masters [lsort -unique [lmap entry $clock_buffers {lindex $entry 0}]]
+puts [format "post_cts: %d clock buffers (%s), at most %d within 3 um of one" \
+  [llength $clock_buffers] [join $masters ", "] $largest]
+
 # Read the SDC again with the tree built, so that the port delays count from
 # the registers' mean clock arrival, then repair against them.
 set ::clock_tree_built 1

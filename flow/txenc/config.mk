@@ -80,10 +80,16 @@ export MAX_ROUTING_LAYER = M7
 # registers are plain stages of those chains.
 export SCAN_KEEP = u_reset.u_sync.clear_stage* u_scan_pipeline.*
 export POST_FLOORPLAN_TCL = $(TXENC_DIR)../common/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(TXENC_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TXENC_DIR)global_place.tcl
+
+# port registers
+# global_place.tcl moves every port register beside its pin first
+# (flow/common/port_registers.tcl). An output register placed away from its
+# east pin missed its budget by 22 ps.
+export PORT_REGISTER_SKIP = clk_core clk_up rst_core_n scan_en test_mode
 
 # placement
-export POST_RESIZE_TCL = $(TXENC_DIR)test_mode.tcl
+export POST_RESIZE_TCL = $(TXENC_DIR)resize.tcl
 # The top's cells fill about an eighth of the free core. A high target
 # density keeps each unit packed beside its pins and macros.
 export PLACE_DENSITY = 0.55
@@ -98,9 +104,13 @@ export PRE_CTS_TCL = $(TXENC_DIR)pre_cts.tcl
 # the 320 ps slew limit.
 export CTS_BUF_DISTANCE = 60
 export POST_CTS_TCL = $(TXENC_DIR)post_cts.tcl
-# Hold is repaired 5 ps beyond zero. At 20 ps the repair after the tree
-# stopped at its buffer limit (RSZ-0060) with 4,420 buffers.
-export HOLD_SLACK_MARGIN = 5
+# Repair margins, from the gap between the flow and sign-off (see
+# doc/plan.rst, Repair margins). Setup takes the partition's 15 ps. Hold
+# was repaired to +5 ps and sign-off read -3.1 ps at FF, so the margin is
+# that 8 ps gap and 4 ps more. Slew is repaired 10% under the limit.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 10
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -50,10 +50,11 @@ foreach entry $txenc_queue_clocks {
 }
 
 # Feed each partition's clock pin from the clk_core port through a buffer
-# of its own, placed at the port. The partition's view puts its registers
-# 143 to 312 ps (SS) behind its clock pin, about the depth of the top's own
-# tree, so the pin is driven as early as the die allows. repair_clock_nets
-# then splits the long wires to the partitions at its own buffer distance.
+# of its own, placed at the port. balance_feeds below then delays either
+# the feeds or the top's own tree, so that the partitions' registers run
+# with the top's at the insertion delay that the views give.
+# repair_clock_nets splits the long wires to the partitions at its own
+# buffer distance.
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -205,6 +206,7 @@ dict for {name arrivals} $gated {
 }
 puts [format "after the moves: free registers at %.1f ps, gated branches from %.1f to %.1f ps at SS" \
     [txenc_mean $free] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+source [file join [file dirname [info script]] balance_clocks.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 global_connect
 

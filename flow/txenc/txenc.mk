@@ -18,16 +18,18 @@ TXENC_SDC := $(abspath constraints/txenc.func.sdc)
 
 # partition views, written by line_pair-abstract
 TXENC_PAIR_VIEWS ?= $(abspath build/line_pair/views)
-TXENC_PAIR_GDS ?= $(abspath build/line_pair/results/asap7/line_pair/base/6_final.gds)
+TXENC_PAIR_GDS ?= $(abspath build/line_pair/results/asap7/line_pair/eco/6_final.gds)
 
 # The flow SDC leaves scan_en free (TXENC_SCAN_FREE), so that shift paths
 # get hold repair too.
+# extra ORFS variables, such as FLOW_VARIANT=trial
+TXENC_FLOW_ARGS ?=
 txenc_orfs_threads = $(call orfs,$(TXENC_CONFIG),$(TXENC_WORK),$(1),\
   TXENC_RTL="$(TXENC_RTL)" TXENC_SDC=$(TXENC_SDC) TXENC_SCAN_FREE=1 \
-  LINE_PAIR_VIEWS=$(TXENC_PAIR_VIEWS) LINE_PAIR_GDS=$(TXENC_PAIR_GDS) $(2))
+  LINE_PAIR_VIEWS=$(TXENC_PAIR_VIEWS) LINE_PAIR_GDS=$(TXENC_PAIR_GDS) $(TXENC_FLOW_ARGS) $(2))
 txenc_orfs = $(call txenc_orfs_threads,$(TXENC_THREADS),$(1))
 
-.PHONY: txenc-synth txenc-floorplan txenc-place txenc-cts txenc-route txenc-final txenc-ties
+.PHONY: txenc-synth txenc-floorplan txenc-place txenc-cts txenc-grt txenc-route txenc-final txenc-ties
 .PHONY: txenc-report txenc-check-floorplan txenc-early txenc-bumps
 .PHONY: txenc-scan-check txenc-scan-check-fault
 
@@ -43,6 +45,10 @@ txenc-place: txenc-floorplan
 
 txenc-cts: txenc-place
 	$(call txenc_orfs,cts)
+
+# Global route alone, to judge overflow and timing before detailed routing
+txenc-grt: txenc-cts
+	$(call txenc_orfs,grt)
 
 txenc-route: txenc-cts
 	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),route)
@@ -92,7 +98,7 @@ txenc-bumps:
 # the partition chains included.
 TXENC_SCAN_OUT := build/txenc/scan_check
 TXENC_SCAN_ARGS = --level txenc --chains $(TXENC_RESULTS)/scan_chains.txt \
-  --pair-netlist $(LINE_PAIR_RESULTS)/6_final.v --pair-chains $(LINE_PAIR_RESULTS)/scan_chains.txt
+  --pair-netlist $(LINE_PAIR_ECO)/6_final.v --pair-chains $(LINE_PAIR_ECO)/scan_chains.txt
 txenc-scan-check:
 	$(PYTHON_EXE) checks/scan_shift.py $(TXENC_SCAN_ARGS) --netlist $(TXENC_RESULTS)/6_final.v --out $(TXENC_SCAN_OUT)
 

@@ -1,0 +1,4 @@
+# line_pair after global placement: port registers to their pins, then
+# the scan chains, which are stitched by location.
+source [file join [file dirname [info script]] .. common port_registers.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

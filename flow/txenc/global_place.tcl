@@ -1,0 +1,4 @@
+# txenc after global placement: port registers to their pins, then the
+# top's own scan chains, which are stitched by location.
+source [file join [file dirname [info script]] .. common port_registers.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
