@@ -1,8 +1,10 @@
 # Table read and swap latency
 
 LATENCY_OUT := build/latency
-LATENCY_LINE_PAIR_NETLIST := build/line_pair/results/asap7/line_pair/base/6_final.v
-LATENCY_TXENC_NETLIST := build/txenc/results/asap7/txenc/base/6_final.v
+
+# Read the flow variants that the other checks read, once checks.mk has named them.
+LATENCY_LINE_PAIR_NETLIST = build/line_pair/results/asap7/line_pair/$(or $(CHECK_VARIANT_line_pair),base)/6_final.v
+LATENCY_TXENC_NETLIST = build/txenc/results/asap7/txenc/$(or $(CHECK_VARIANT_txenc),base)/6_final.v
 
 LATENCY_RTL = $(PYTHON_EXE) checks/latency.py rtl --out $(LATENCY_OUT)/rtl
 LATENCY_LINE_PAIR = $(PYTHON_EXE) checks/latency.py line_pair --netlist $(LATENCY_LINE_PAIR_NETLIST) \

@@ -302,7 +302,7 @@ def netlist_sources(level, netlist, pair_netlist, out):
     """Netlists, cell models and SRAM models, with probes into the flops"""
     for path, what in ((netlist, level), (pair_netlist, "line_pair")):
         if path and not os.path.isfile(path):
-            raise CheckError(f"no {what} netlist {path}: route that level first (make {what}-final)")
+            raise CheckError(f"no {what} netlist {path}: the flow has not routed that level yet")
     _, instances = scan_shift.read_netlist(netlist, level)
     netlists = [netlist]
     pair_instances = instances
@@ -371,11 +371,9 @@ def main():
         say(f"FAIL: {failure}")
     for problem in problems:
         say(f"FAIL: could not measure: {problem}")
-    if failures:
-        sys.exit(1)
-    if problems:
-        sys.exit(2)
-    say("PASS")
+    if not (failures or problems):
+        say("PASS")
+    sys.exit(1 if failures else 2 if problems else 0)
 
 
 if __name__ == "__main__":

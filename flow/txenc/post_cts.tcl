@@ -53,8 +53,10 @@ foreach entry $txenc_queue_clocks {
 # of its own, placed at the port. balance_feeds below then delays either
 # the feeds or the top's own tree, so that the partitions' registers run
 # with the top's at the insertion delay that the views give.
-# repair_clock_nets splits the long wires to the partitions at its own
-# buffer distance.
+# repair_clock_nets splits the long wires to the partitions every 50 um.
+# At its own distance it left one wire of up to 150 um, which reached the
+# partition's pin with 224 ps of slew at SS and slowed the partition's own
+# tree beyond the insertion delay of its view.
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -74,7 +76,7 @@ foreach entry $txenc_pair_clocks {
     puts "fed ${name}/clk_core from the clk_core port through ${name}_clock_root"
 }
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
