@@ -14,6 +14,7 @@ include flow/txenc/txenc.mk
 include model/model.mk
 include checks/checks.mk
 include checks/latency.mk
+include flow/handoff/handoff.mk
 
 # Rebuild both levels to GDS, the partition's ECO included, then run the
 # sign-off command at both levels and the project's own checks. It takes hours and runs outside CI. Every
@@ -27,7 +28,7 @@ signoff:
 	signoff run signoff/txenc.toml -j $(THREADS) || status=1; \
 	for target in line_pair-scan-check line_pair-scan-check-fault txenc-scan-check txenc-scan-check-fault \
 	    checks check-faults withdrawn-check line_pair-check txenc-check-floorplan \
-	    latency-check latency-check-fault; do \
+	    latency-check latency-check-fault handoff handoff-compare; do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

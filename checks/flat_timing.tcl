@@ -138,7 +138,8 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 
 # slack
 set sides {min}
-if {$corner eq "SS"} {
+# Time setup at FF as well on request, as the comparison of the partition's views asks.
+if {$corner eq "SS" || [setting FLAT_FAST_SETUP 0]} {
     set sides {max min}
 }
 foreach side $sides {

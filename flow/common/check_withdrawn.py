@@ -11,10 +11,11 @@ WITHDRAWN = "fakeram_256x128"
 NETLISTS = (".v", ".sv")
 DEFS = (".def",)
 SCRIPTS = (".tcl", ".mk")
+VIEWS = (".gds", ".lef", ".lib", ".spef", ".sdc")
 
 
 def collect(root):
-    found = {"netlist": [], "def": [], "odb": [], "script": []}
+    found = {"netlist": [], "def": [], "odb": [], "script": [], "view": []}
     if os.path.isfile(root):
         walk = [(os.path.dirname(root), [], [os.path.basename(root)])]
     else:
@@ -30,6 +31,8 @@ def collect(root):
                 found["odb"].append(path)
             elif name.endswith(SCRIPTS):
                 found["script"].append(path)
+            elif name.endswith(VIEWS):
+                found["view"].append(path)
     return found
 
 
@@ -68,8 +71,8 @@ def main():
                 continue
             found = collect(root)
             print(f"check_withdrawn: {root}: {len(found['netlist'])} netlists, {len(found['def'])} DEFs, "
-                  f"{len(found['odb'])} databases, {len(found['script'])} scripts")
-            for kind in ("netlist", "def", "script"):
+                  f"{len(found['odb'])} databases, {len(found['script'])} scripts, {len(found['view'])} views")
+            for kind in ("netlist", "def", "script", "view"):
                 for path in found[kind]:
                     line = names_shape(path)
                     checked += 1

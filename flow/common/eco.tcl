@@ -51,42 +51,47 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Swap threshold voltages first
+# Keep the global router up to date from here on. It is told of every
+# edit, and without routes it stops the session (a crash in swapMaster).
+remove_fillers
+global_route -start_incremental
+
+# Repair slew first
+# The resizer estimates a net that it touches from its global route, and a
+# net whose cell was swapped has none until the router's incremental pass
+# (RSZ-0074), so slew goes ahead of the swaps.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+# Swap threshold voltages next
 # swapMaster between flavours of one cell keeps every pin and shape, so
 # these repairs need no new routing.
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+      && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} {
     incr swapped
   }
 }
 puts "eco: $swapped cells swapped to another threshold voltage"
-eco_report "after the threshold-voltage swaps"
+eco_report "after the slew repair and the threshold-voltage swaps"
 
-# Repair the rest with every cell locked
-# Legalizing then moves only new and resized cells. Unlocked, it moved
-# their neighbours too, and 635 nets lost their wires.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+# Repair the rest of setup, then hold, with new and resized cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_report "after repair"
 
-# Free the resized cells for legalizing
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} {
-    $inst setPlacementStatus PLACED
-  }
+# Lock the cells that kept their place and size
+# Legalizing then moves only new and resized cells. Unlocked, it moved
+# their neighbours too, and 635 nets lost their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $name
 }
 detailed_placement
 foreach name $locked {

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift
 # Source stage of both levels. A stage before routing gives neither GDS nor
 # SPEF, so its hand-off fails the view check and serves only as a trial.
 HANDOFF_SOURCE ?= 6_final
-HANDOFF_LINE_PAIR_RESULTS ?= $(LINE_PAIR_RESULTS)
+HANDOFF_LINE_PAIR_RESULTS ?= $(LINE_PAIR_ECO)
 HANDOFF_TXENC_RESULTS ?= $(TXENC_RESULTS)
 
 # The top's views are written against the partition's own hand-off views.
@@ -66,7 +66,7 @@ handoff_inputs = missing=0; \
 # line_pair
 # Partitions route on M1 to M6 and bring their supplies out on M6 straps.
 handoff-line_pair:
-	@$(call handoff_inputs,line_pair,$(HANDOFF_LINE_PAIR_RESULTS)/$(HANDOFF_SOURCE).odb,make line_pair-final builds them)
+	@$(call handoff_inputs,line_pair,$(HANDOFF_LINE_PAIR_RESULTS)/$(HANDOFF_SOURCE).odb,make line_pair-eco builds them)
 	$(call handoff_views,line_pair,$(LINE_PAIR_CONFIG),$(HANDOFF_LINE_PAIR_RESULTS))
 	$(MAKE) --no-print-directory handoff-check-line_pair
 
@@ -80,7 +80,7 @@ handoff-check-line_pair:
 HANDOFF_TXENC_INPUTS = $(HANDOFF_TXENC_RESULTS)/$(HANDOFF_SOURCE).odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PAIR_VIEWS)/line_pair_$(corner).lib)
 HANDOFF_TXENC_VARIABLES = TXENC_RTL="$(TXENC_RTL)" TXENC_SDC=$(TXENC_SDC) \
-  LINE_PAIR_VIEWS=$(abspath $(HANDOFF_PAIR_VIEWS)) LINE_PAIR_GDS=$(abspath $(HANDOFF_PAIR_VIEWS))/line_pair.gds \
+  LINE_PAIR_VIEWS=$(abspath $(HANDOFF_PAIR_VIEWS)) \
   'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(KIT_DIR)/lib/fakeram7_2048x39.lib $(abspath $(HANDOFF_PAIR_VIEWS))/line_pair_typ.lib'
 
 handoff-txenc:

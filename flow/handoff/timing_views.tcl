@@ -12,10 +12,6 @@ puts "handoff: $level $corner: reading $odb"
 read_db $odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Work in the run's own folder, since extraction leaves a file in the
-# current one, which ORFS sets to its flow folder.
-cd $::env(OBJECTS_DIR)
-
 # Run the level's final-report hook ahead of extraction, as the flow does.
 # The top's gives M8 and M9 the resistance that the platform leaves out.
 source_step_tcl PRE FINAL_REPORT

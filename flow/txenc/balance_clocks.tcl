@@ -99,9 +99,11 @@ foreach {bound corner} {max SS min FF} {
 
 # Balance the partitions against the top's registers
 # A partition's registers run at its feed's arrival plus the insertion
-# delay of its view. Delay the feeds of early partitions, or the top's own
-# tree when every partition is late, one buffer a step, while the worst
-# mismatch over both corners shrinks.
+# delay of its view. The top's tree speeds up more from SS to FF than a
+# partition's does, so each partition is balanced on the mean of its
+# mismatch at the two corners. First the earlier partitions' feeds are
+# delayed to the latest one, then the top's own tree or all the feeds
+# together, one buffer a step, each step kept only if it helps.
 proc txenc_view_insertion {corner} {
     set path [file join $::env(LINE_PAIR_VIEWS) line_pair_clock_$corner.txt]
     if {![file exists $path]} {
@@ -131,16 +133,6 @@ proc txenc_pair_mismatch {pairs top_sinks insertion} {
     }
     return $result
 }
-proc txenc_worst {mismatch} {
-    set worst 0.0
-    dict for {pair entry} $mismatch {
-        dict for {bound value} $entry {
-            set worst [expr {max($worst, abs($value))}]
-        }
-    }
-    return $worst
-}
-
 set pairs {}
 foreach entry $txenc_pair_clocks {
     lappend pairs [[lindex $entry 0] getName]
@@ -150,22 +142,36 @@ dict for {pair entry} $mismatch {
     lappend lines [format "%s before balancing: registers %.1f ps after the top's at SS, %.1f ps at FF" \
         $pair [dict get $entry max] [dict get $entry min]]
 }
-set worst [txenc_worst $mismatch]
-for {set step 0} {$step < 24} {incr step} {
-    set early {}
-    set all_late 1
-    dict for {pair entry} $mismatch {
-        set middle [expr {([dict get $entry max] + [dict get $entry min]) / 2}]
-        if {$middle < -10} {
-            lappend early $pair
+proc txenc_middle {mismatch pair} {
+    return [expr {([dict get $mismatch $pair max] + [dict get $mismatch $pair min]) / 2}]
+}
+
+# Delay the feeds of the earlier partitions to the latest
+foreach pair $pairs {
+    set feed [$block findInst "${pair}_clock_root"]
+    for {set step 0} {$step < 12} {incr step} {
+        set latest [tcl::mathfunc::max {*}[lmap other $pairs {txenc_middle $mismatch $other}]]
+        set gap [expr {$latest - [txenc_middle $mismatch $pair]}]
+        if {$gap <= 10} break
+        set buffer [txenc_delay_pins $block $delay_master "${pair}_clock_delay_$step" [list [$feed findITerm A]]]
+        set new_mismatch [txenc_pair_mismatch $pairs $top_sinks $insertion]
+        set new_gap [expr {$latest - [txenc_middle $new_mismatch $pair]}]
+        if {abs($new_gap) >= abs($gap)} {
+            txenc_undelay $buffer
+            break
         }
-        if {$middle <= 10} {
-            set all_late 0
-        }
+        set mismatch $new_mismatch
     }
+}
+
+# Then move the top's tree, or all the feeds, to the partitions
+for {set step 0} {$step < 12} {incr step} {
+    set middles [lmap pair $pairs {txenc_middle $mismatch $pair}]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    if {abs($mean) <= 10} break
     set added {}
-    if {$all_late} {
-        # delay every load of the port net but the partitions' feeds
+    if {$mean > 0} {
+        # every load of the port net but the partitions' feeds
         set pins {}
         foreach iterm [$port_net getITerms] {
             if {![$iterm isInputSignal] || [string match *_clock_root [[$iterm getInst] getName]]} continue
@@ -176,23 +182,23 @@ for {set step 0} {$step < 24} {incr step} {
         }
         lappend added [txenc_delay_pins $block $delay_master "clk_core_delay_$step" $pins]
     } else {
-        foreach pair $early {
+        foreach pair $pairs {
             set feed [$block findInst "${pair}_clock_root"]
-            lappend added [txenc_delay_pins $block $delay_master "${pair}_clock_delay_$step" [list [$feed findITerm A]]]
+            lappend added [txenc_delay_pins $block $delay_master "${pair}_clock_lag_$step" [list [$feed findITerm A]]]
         }
     }
-    if {![llength $added]} break
     set new_mismatch [txenc_pair_mismatch $pairs $top_sinks $insertion]
-    set new_worst [txenc_worst $new_mismatch]
-    if {$new_worst >= $worst} {
+    set new_middles [lmap pair $pairs {txenc_middle $new_mismatch $pair}]
+    set new_mean [expr {[tcl::mathop::+ {*}$new_middles] / [llength $new_middles]}]
+    if {abs($new_mean) >= abs($mean)} {
         foreach buffer $added {
             txenc_undelay $buffer
         }
         break
     }
     set mismatch $new_mismatch
-    set worst $new_worst
 }
+
 set mismatch [txenc_pair_mismatch $pairs $top_sinks $insertion]
 lappend lines [format "top registers: %d, mean clock arrival %.1f ps at SS and %.1f ps at FF" [llength $top_sinks] \
     [txenc_mean_arrival $top_sinks max] [txenc_mean_arrival $top_sinks min]]

@@ -84,9 +84,12 @@ export POST_GLOBAL_PLACE_TCL = $(TXENC_DIR)global_place.tcl
 
 # port registers
 # global_place.tcl moves every port register beside its pin first
-# (flow/common/port_registers.tcl). An output register placed away from its
-# east pin missed its budget by 22 ps.
-export PORT_REGISTER_SKIP = clk_core clk_up rst_core_n scan_en test_mode
+# (flow/common/port_registers.tcl). The pass-through stages stay where the
+# placer puts them: moved to their pins, 512 registers filled the ends of
+# the 12 um horizontal channel, and global routing overflowed there for 30
+# minutes without converging. Their output budget was lost to the east
+# stage's late clock, which the per-stage roots now balance.
+export PORT_REGISTER_SKIP = clk_core clk_up rst_core_n scan_en test_mode up_in* up_out*
 
 # placement
 export POST_RESIZE_TCL = $(TXENC_DIR)resize.tcl

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Placement picture from the boxes that report_place.tcl writes."""
 import argparse
-import struct
+import os
 import sys
-import zlib
 
 import numpy
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from png import write_png  # noqa: E402
 
 COLOURS = {
     "die": (40, 40, 40),
@@ -66,16 +68,7 @@ def main():
             fill(box, COLOURS[kind], outline=1)
 
     # write the PNG
-    rows = b"".join(b"\0" + image[row].tobytes() for row in range(height))
-
-    def chunk(tag, data):
-        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data))
-
-    with open(args.png, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 6)))
-        out.write(chunk(b"IEND", b""))
+    write_png(args.png, image)
     print(f"wrote {args.png}")
     return 0
 

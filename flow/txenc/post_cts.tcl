@@ -53,10 +53,11 @@ foreach entry $txenc_queue_clocks {
 # of its own, placed at the port. balance_feeds below then delays either
 # the feeds or the top's own tree, so that the partitions' registers run
 # with the top's at the insertion delay that the views give.
-# repair_clock_nets splits the long wires to the partitions every 50 um.
-# At its own distance it left one wire of up to 150 um, which reached the
-# partition's pin with 224 ps of slew at SS and slowed the partition's own
-# tree beyond the insertion delay of its view.
+# repair_clock_nets splits the long wires to the partitions every 100 um,
+# and the buffers it chose are made BUFx16f. At its own distance it left
+# one wire of up to 150 um, which reached the partition's pin with 224 ps of
+# slew at SS. Every 50 um, with the small buffers it picks, the south
+# partitions' feeds took 270 ps at SS, 100 ps more than the north ones.
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -76,7 +77,22 @@ foreach entry $txenc_pair_clocks {
     puts "fed ${name}/clk_core from the clk_core port through ${name}_clock_root"
 }
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 50
+repair_clock_nets -max_wire_length 100
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach entry $txenc_pair_clocks {
+    set net [[[$block findInst "[[lindex $entry 0] getName]_clock_root"] findITerm Y] getNet]
+    while {$net ne "NULL"} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                $inst swapMaster $feed_master
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+}
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
