@@ -16,19 +16,35 @@ include checks/checks.mk
 include checks/latency.mk
 include flow/handoff/handoff.mk
 
+# Static drop maps of both levels from the last sign-off runs' ir folders,
+# red at each level's share of the drop (1.0% and 2.0% of 0.7 V)
+DROP_MAPS := build/drop_maps
+.PHONY: drop-maps
+drop-maps:
+	mkdir -p $(DROP_MAPS)
+	for entry in line_pair:7 txenc:14; do \
+	  level=$${entry%:*}; limit=$${entry#*:}; \
+	  $(PYTHON_EXE) flow/common/drop_map.py build/signoff/$$level/ir/VDD.voltage.csv $(DROP_MAPS)/$${level}_vdd.png \
+	    --supply 0.7 --full-scale-mv $$limit || exit 1; \
+	  $(PYTHON_EXE) flow/common/drop_map.py build/signoff/$$level/ir/VSS.voltage.csv $(DROP_MAPS)/$${level}_vss.png \
+	    --supply 0 --full-scale-mv $$limit || exit 1; \
+	done
+
 # Rebuild both levels to GDS, the partition's ECO included, then run the
-# sign-off command at both levels and the project's own checks. It takes hours and runs outside CI. Every
-# part runs even when an earlier one fails, and the target fails at the end.
+# sign-off command at both levels, recording its figures in
+# runs/signoff.csv, and the project's own checks. It takes hours and runs
+# outside CI. Every part runs even when an earlier one fails, and the
+# target fails at the end.
 signoff:
 	$(MAKE) line_pair-eco
 	$(MAKE) line_pair-abstract
 	$(MAKE) txenc-final
 	status=0; \
-	signoff run signoff/line_pair.toml -j $(THREADS) || status=1; \
-	signoff run signoff/txenc.toml -j $(THREADS) || status=1; \
+	signoff run signoff/line_pair.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/txenc.toml -j $(THREADS) --record || status=1; \
 	for target in line_pair-scan-check line_pair-scan-check-fault txenc-scan-check txenc-scan-check-fault \
-	    checks check-faults withdrawn-check line_pair-check txenc-check-floorplan \
-	    latency-check latency-check-fault handoff handoff-compare; do \
+	    checks check-faults withdrawn-check line_pair-check txenc-check-floorplan line_pair-port-registers \
+	    drop-maps latency-check latency-check-fault handoff handoff-compare; do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -169,20 +169,46 @@ rests on the fakeram views is an estimate.
 
 Each partition builds its own clock tree from its clk_core pin. The top's
 clk_core tree starts at the north pin and drives the four partition clock
-pins, early by the insertion delay of the partition's timing view, and the
-top's registers. The SRAM clock pins hang on the register tree. The clk_up
-tree serves only the two pass-through stages along the horizontal channel.
+pins and the top's registers, so that a partition's registers run with the
+top's. The SRAM clock pins hang on the register tree. The clk_up tree
+serves only the two pass-through stages along the horizontal channel, each
+from a root buffer of its own at the centre of its registers.
 
-The top's flow builds this in three steps around the tree builder. The
-partitions' clock pins and the queue macros' clock pins are taken off the
-net before the tree is built, because the builder balances such pins on a
-tree of their own. Afterwards each partition is fed from the clk_core pin
-through a buffer of its own, since its registers sit 143 to 312 ps (SS)
-behind its clock pin, which is as deep as the top's own tree. Each queue
-macro gets a buffer on the net above its registers' leaf. Each clock gate
-then moves up the tree by the depth of the branch behind it, to a net
-within 30 um whose arrival cancels that branch. Last, the top's own scan
-chains are restitched so that neighbours share a clock leaf.
+The top's flow builds this in steps around the tree builder. The
+partitions' and the queue macros' clock pins are taken off the net before
+the tree is built, because the builder balances such pins on a tree of
+their own. Afterwards each partition is fed from the clk_core pin through a
+buffer of its own and BUFx16f repeaters every 100 um. Each queue macro gets
+a buffer on the net above its registers' leaf. Each clock gate then moves
+up the tree by the depth of the branch behind it, to a net within 30 um
+whose arrival cancels that branch. Then ``flow/txenc/balance_clocks.tcl``
+brings the two pass-through stages within 10 ps of each other at SS, and
+balances each partition's registers (its feed's arrival plus the insertion
+delay that its view gives) against the mean of the top's registers. The
+feeds of the earlier partitions are delayed to the latest one, and then the
+top's own tree is delayed to the partitions, one buffer at a time. Last,
+the top's own scan chains are restitched so that neighbours share a clock
+leaf.
+
+The budget follows from the partitions. A partition's registers sit
+273 ps (SS) and 175 ps (FF) behind its clock pin on average (its views).
+The feed to a south partition runs about 250 um from the north pin and
+takes about 225 ps at SS with its repeaters, so the partitions' registers
+cannot run earlier than about 500 ps at SS, and the top's registers are
+delayed to them. The top's tree from SS to FF speeds up more than a
+partition's, so a partition balanced on the mean of its two corners runs
+up to 22 ps before the top's registers at SS and up to 35 ps after them at
+FF (the top's clock-tree report ``clock_balance.rpt``). That remainder is
+the skew across the hierarchy that the top's hold repair and its port
+budgets absorb:
+
+=================================== ============ ============
+Figure                              SS           FF
+=================================== ============ ============
+top registers, mean clock latency   about 515 ps about 275 ps
+partition registers against the top -22 to -4 ps +21 to +35 ps
+clk_up stages, mean latency         about 365 ps about 205 ps
+=================================== ============ ============
 
 Reset
 -----

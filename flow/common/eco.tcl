@@ -102,6 +102,16 @@ foreach name $locked {
 }
 check_placement -verbose
 
+# List the new and resized cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]
+      && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} continue
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s %s at (%.2f, %.2f)" [expr {[dict exists $masters $name] ? "resized" : "new"}] $name \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Drop the wires of every net whose pins changed or moved
 set after [eco_net_state $block]
 set reroute {}
@@ -116,10 +126,6 @@ dict for {name pins} $after {
 global_route -end_incremental
 puts "eco: [llength $reroute] nets to route again"
 
-# Route the changed nets
-# Where a pin beside a new cell has no access point, the router stops with
-# DRT-1231 on a net that did not change. Drop that net's wires as well and
-# route again.
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
@@ -127,32 +133,24 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
+
+# Route again
+# Where nets changed, every signal wire is dropped and the design is
+# routed again along the global routes. Routed again net by net, with the
+# rest of the design in place, the router met pins without an access point
+# (DRT-1231) on nets that had not changed, and its violations grew past
+# 1,800 in the first pass after the first such net was freed (runs/12).
 if {![llength $reroute]} {
   puts "eco: no net changed, so detailed routing is skipped"
 } else {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      break
-    }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      utl::error FLW 981 "eco: detailed routing failed: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 982 "eco: DRT-1231 names $pin_name, whose instance the design does not hold"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    puts "eco: DRT-1231 at $pin_name, so [$net getName] loses its wires too"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    lappend reroute [$net getName]
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
   }
-  puts "eco: [llength $reroute] nets routed again"
+  puts "eco: $dropped nets lose their wires and are routed again along their global routes"
+  detailed_route {*}$route_args
 }
 
 # fill and supplies

@@ -11,7 +11,9 @@
 # distance to its pin before and after.
 #
 # Reads: PORT_REGISTER_SKIP (glob list of port names to leave alone),
-# PORT_REGISTER_MAX_FLOPS (default 4), PORT_REGISTER_INSET_UM (default 1.0).
+# PORT_REGISTER_MAX_FLOPS (default 4), PORT_REGISTER_INSET_UM (default 1.0),
+# and PORT_REGISTER_REPORT, which names a report to write instead of moving
+# anything, for the distances in a later database.
 
 proc port_reg_flop {inst} {
   return [regexp {^(SDFH|SDFL|DFFH|DFFL|DFFASRHQN|ASYNC_DFFH)} [[$inst getMaster] getName]]
@@ -83,7 +85,7 @@ proc port_reg_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc port_reg_place {} {
+proc port_reg_place {{report_only 0}} {
   set block [ord::get_db_block]
   set skip [expr {[info exists ::env(PORT_REGISTER_SKIP)] ? $::env(PORT_REGISTER_SKIP) : {}}]
   set max_flops [expr {[info exists ::env(PORT_REGISTER_MAX_FLOPS)] ? $::env(PORT_REGISTER_MAX_FLOPS) : 4}]
@@ -145,8 +147,10 @@ proc port_reg_place {} {
       set before [ord::dbu_to_microns [expr {abs($cx - $pin_x) + abs($cy - $pin_y)}]]
       set width [[$flop getMaster] getWidth]
       set height [[$flop getMaster] getHeight]
-      $flop setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-      $flop setPlacementStatus PLACED
+      if {!$report_only} {
+        $flop setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+        $flop setPlacementStatus PLACED
+      }
       lassign [port_reg_center $flop] cx cy
       set after [ord::dbu_to_microns [expr {abs($cx - $pin_x) + abs($cy - $pin_y)}]]
       set before_sum [expr {$before_sum + $before}]
@@ -160,18 +164,27 @@ proc port_reg_place {} {
   if {!$moved} {
     utl::error FLW 961 "port_registers: no port register found"
   }
-  set report [file join $::env(REPORTS_DIR) port_registers.rpt]
+  if {$report_only} {
+    set report $::env(PORT_REGISTER_REPORT)
+  } else {
+    set report [file join $::env(REPORTS_DIR) port_registers.rpt]
+  }
   set out [open $report w]
-  puts $out "# port registers moved beside their pins after global placement"
-  puts $out "# distance in um, Manhattan, register centre to pin centre, before and after the move (before legalization)"
+  if {$report_only} {
+    puts $out "# port registers of [ord::get_db_block] as placed, distance to their pins (before and after are the same)"
+  } else {
+    puts $out "# port registers moved beside their pins after global placement"
+    puts $out "# distance in um, Manhattan, register centre to pin centre, before and after the move (before legalization)"
+  }
   puts $out [format "%-28s %-48s %8s %8s" port register before after]
   puts $out [join $lines \n]
   puts $out [format "registers moved: %d, broadcast ports left: %d" $moved $broadcast]
   puts $out [format "mean distance: %.2f um before, %.2f um after" [expr {$before_sum / $moved}] [expr {$after_sum / $moved}]]
   puts $out [format "worst distance: %.2f um before, %.2f um after" $before_max $after_max]
   close $out
-  puts [format "port_registers: %d registers moved beside their pins, mean distance %.2f -> %.2f um, worst %.2f -> %.2f um; %d broadcast ports left" \
-    $moved [expr {$before_sum / $moved}] [expr {$after_sum / $moved}] $before_max $after_max $broadcast]
+  puts [format "port_registers: %d registers%s beside their pins, mean distance %.2f -> %.2f um, worst %.2f -> %.2f um; %d broadcast ports left" \
+    $moved [expr {$report_only ? "" : " moved"}] [expr {$before_sum / $moved}] [expr {$after_sum / $moved}] \
+    $before_max $after_max $broadcast]
 }
 
-port_reg_place
+port_reg_place [info exists ::env(PORT_REGISTER_REPORT)]

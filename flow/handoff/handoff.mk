@@ -33,7 +33,8 @@ handoff_timing = $(call handoff_orfs,$(1),$(2),$(3),timing_views.tcl,$(1)_timing
   HANDOFF_SDC=$(abspath constraints/$(1).func.sdc) $(4))
 
 # Write every view of a level: its abstract and netlists, then its Liberty
-# and SPEF in one session a corner, then copy its GDS and mode SDCs:
+# and SPEF in one session a corner, then its GDS and its SDC of each mode
+# with the port budgets resolved:
 # $(call handoff_views,LEVEL,CONFIG,RESULTS,VARIABLES)
 define handoff_views
 	mkdir -p $(HANDOFF_DIR)/$(1)
@@ -45,7 +46,10 @@ define handoff_views
 	else \
 	  echo "handoff: $(1): no $(3)/$(HANDOFF_SOURCE).gds to copy"; \
 	fi
-	for mode in $(HANDOFF_MODES); do cp constraints/$(1).$$mode.sdc $(HANDOFF_DIR)/$(1)/; done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_orfs,$(1),$(2),$(3),mode_sdc.tcl,$(1)_sdc_$$mode,slow,HANDOFF_MODE=$$mode HANDOFF_PROJECT=$(CURDIR) $(4)) \
+	    || exit 1; \
+	done
 endef
 
 # Check that every view of a level is there and not empty, that its LEF

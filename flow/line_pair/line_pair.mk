@@ -20,7 +20,7 @@ LINE_PAIR_CONFIG_SDC := constraints/line_pair.func.sdc
 line_pair_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_THREADS),$(LINE_PAIR_FLOW_ARGS) $(1))
 
 .PHONY: line_pair-synth line_pair-floorplan line_pair-place line_pair-cts line_pair-grt line_pair-route line_pair-final
-.PHONY: line_pair-eco
+.PHONY: line_pair-eco line_pair-port-registers
 .PHONY: line_pair-abstract line_pair-check line_pair-early line_pair-utilization
 .PHONY: line_pair-check-placed line_pair-check-placed-fault
 .PHONY: line_pair-scan-check line_pair-scan-check-fault
@@ -78,14 +78,31 @@ line_pair-clean-%:
 # LINE_PAIR_VIEWS=build/line_pair/views_cts
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_VARIANT ?= eco
+#
+# The views are written to a scratch folder and a file replaces its old
+# copy only when its content differs, so that the top's stages, which
+# depend on them, are built again only when a view has changed.
 line_pair-abstract:
-	mkdir -p $(LINE_PAIR_VIEWS)
+	rm -rf $(LINE_PAIR_VIEWS).new
+	mkdir -p $(LINE_PAIR_VIEWS).new $(LINE_PAIR_VIEWS)
 	for corner in slow typ fast; do \
 	  $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_THREADS),FLOW_VARIANT=$(ABSTRACT_VARIANT) \
 	    run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/line_pair/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner LINE_PAIR_ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
-	    LINE_PAIR_VIEWS=$(abspath $(LINE_PAIR_VIEWS))) || exit 1; \
+	    LINE_PAIR_VIEWS=$(abspath $(LINE_PAIR_VIEWS)).new) || exit 1; \
 	done
+	for view in $(LINE_PAIR_VIEWS).new/*; do \
+	  name=$$(basename $$view); \
+	  if cmp -s $$view $(LINE_PAIR_VIEWS)/$$name; then echo "line_pair-abstract: $$name unchanged"; \
+	  else cp $$view $(LINE_PAIR_VIEWS)/$$name; echo "line_pair-abstract: $$name written"; fi; \
+	done
+
+# Distance of each port register to its pin in the final partition
+line_pair-port-registers:
+	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),1,FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/port_registers_report.tcl RUN_LOG_NAME_STEM=port_registers \
+	  PORT_REGISTER_ODB=$(abspath $(LINE_PAIR_ECO))/6_final.odb \
+	  PORT_REGISTER_REPORT=$(abspath $(LINE_PAIR_WORK))/reports/asap7/line_pair/eco/port_registers_final.rpt)
 
 # checks
 line_pair-utilization:
