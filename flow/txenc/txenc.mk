@@ -29,7 +29,7 @@ txenc_orfs_threads = $(call orfs,$(TXENC_CONFIG),$(TXENC_WORK),$(1),\
   LINE_PAIR_VIEWS=$(TXENC_PAIR_VIEWS) LINE_PAIR_GDS=$(TXENC_PAIR_GDS) $(TXENC_FLOW_ARGS) $(2))
 txenc_orfs = $(call txenc_orfs_threads,$(TXENC_THREADS),$(1))
 
-.PHONY: txenc-synth txenc-floorplan txenc-place txenc-cts txenc-grt txenc-route txenc-final txenc-ties
+.PHONY: txenc-synth txenc-floorplan txenc-place txenc-cts txenc-grt txenc-route txenc-final txenc-eco txenc-ties
 .PHONY: txenc-report txenc-check-floorplan txenc-early txenc-bumps
 .PHONY: txenc-scan-check txenc-scan-check-fault
 
@@ -55,6 +55,20 @@ txenc-route: txenc-cts
 
 txenc-final: txenc-route
 	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),finish)
+
+# Timing ECO on the routed top, in flow variant eco, with the stage and
+# margins of the partition's (flow/common/eco.tcl). Sign-off reads it with
+# -D top_results=build/txenc/results/asap7/txenc/eco.
+TXENC_ECO := $(TXENC_WORK)/results/asap7/txenc/eco
+txenc-eco: txenc-final
+	mkdir -p $(TXENC_ECO)
+	cp $(TXENC_RESULTS)/6_final.sdc $(TXENC_ECO)/6_1_fill.sdc
+	cp $(TXENC_RESULTS)/6_final.sdc $(TXENC_ECO)/6_final.sdc
+	cp $(TXENC_RESULTS)/scan_chains.txt $(TXENC_ECO)/scan_chains.txt
+	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	  RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(abspath $(TXENC_RESULTS)) ECO_SDC=$(TXENC_SDC) \
+	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12)
+	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),FLOW_VARIANT=eco do-6_report do-gds)
 
 # Remove the tie cells that the first scan stitch left on unread nets, on
 # the routed top in flow variant ties, and write its final views and GDS
