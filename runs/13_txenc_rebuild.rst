@@ -36,33 +36,62 @@ global routing had no overflow.
 Clock trees
 -----------
 
-clk_up has a root buffer at the centre of each stage's registers, split by
-x at the die's middle (108 registers west, 404 east). The tree builder
-balanced the two, and ``balance_clocks.tcl`` found the east stage 13.5 ps
-early and left it, under its 10 ps step. At global route the 512
-pass-through registers lie between 339.8 and 424.3 ps at SS (mean 365.7 ps),
-with at most 90 ps of clock-pin slew at SS, where record 11 had 198 ps at TT.
+clk_up has a root buffer at the centre of each of two groups of its
+registers. Split at the die's middle, the first trial's west group reached
+from the column's west edge to its centre, and a repeater that
+``repair_clock_nets`` put on one of its leaves drove registers 70 um apart
+past the 60 ps clock-slew limit. The groups are now split where they come
+out tightest along x (99 and 413 registers), and ``repair_clock_nets`` is
+no longer used. One BUFx4f ahead of the west root brought the two within
+2 ps (386.2 and 387.8 ps at SS).
 
-clk_core: the partitions' feeds got BUFx16f repeaters every 100 um, then
-the balance:
+clk_core: each partition's feed has BUFx16f repeaters every 80 um along the
+port strip and down the channel beside its pin (one or two of them), and
+then ``balance_clocks.tcl`` balanced the feeds and the top's tree:
 
 .. code-block:: text
 
-   u_pair1 before balancing: registers 107.7 ps after the top's at SS, 97.4 ps at FF
-   u_pair0 before balancing: registers 39.4 ps after the top's at SS, 48.6 ps at FF
-   top registers: 3623, mean clock arrival 513.6 ps at SS and 273.0 ps at FF
-   view insertion delay: 272.6 ps at SS, 175.3 ps at FF
-   u_pair0 after balancing: registers -18.5 ps after the top's at SS, 21.1 ps at FF
-   u_pair1 after balancing: registers -18.1 ps after the top's at SS, 35.3 ps at FF
-   u_pair2 after balancing: registers -4.0 ps after the top's at SS, 27.4 ps at FF
-   u_pair3 after balancing: registers -21.7 ps after the top's at SS, 32.5 ps at FF
+   u_pair1 before balancing: registers 109.7 ps after the top's at SS, 88.5 ps at FF
+   u_pair0 before balancing: registers 41.8 ps after the top's at SS, 39.8 ps at FF
+   top registers: 3623, mean clock arrival 523.6 ps at SS and 275.1 ps at FF
+   view insertion delay: 272.3 ps at SS, 175.0 ps at FF
+   u_pair0 after balancing: registers -21.2 ps after the top's at SS, 19.0 ps at FF
+   u_pair1 after balancing: registers -20.5 ps after the top's at SS, 33.5 ps at FF
+   u_pair2 after balancing: registers -18.3 ps after the top's at SS, 34.7 ps at FF
+   u_pair3 after balancing: registers -24.3 ps after the top's at SS, 30.1 ps at FF
 
-Repeaters every 50 um, of the small sizes that ``repair_clock_nets``
-picks, had taken 270 ps to a south partition in the first trial, and a
-single 150 um wire 224 ps of slew at its pin. The north partitions' feeds
-took four and five BUFx4f of delay and the top's own tree eight, so the
-top's registers now run at about 514 ps at SS, where record 11 had 397 ps.
+``repair_clock_nets`` had taken 270 ps to a south partition with its small
+repeaters every 50 um, and a single 150 um wire 224 ps of slew at its pin.
+The top's registers now run at about 524 ps at SS, where record 11 had
+397 ps, since the south partitions' registers cannot run earlier.
 
-Repair after the tree inserted 1,624 hold buffers and repair at global
-route 421 more. Global routing had no overflow, and setup stood at
-+25.4 ps at SS.
+Each queue macro is now clocked from the net two levels above its nearest
+register's leaf, a tree level ahead of its registers. In the top of the
+first trial, routed and timed by sign-off with the partition's earlier
+views, three write-data inputs of queue macro 0 still missed hold at FF by
+3.0 ps beside their registers. Hold repair after the tree inserted 1,149
+buffers, where the previous clocking of the macros needed 1,908.
+
+``flow/txenc/port_skew.tcl`` moves port registers of the free tree that lie
+more than 30 ps from the mean. In that same trial sign-off found
+u_merger.pre_valid 68.8 ps after the mean of the port registers, against
+50 ps. Its leaf drives a long wire to the south pins, no other free leaf
+lies within 25 um, and a BUFx12f of its own beside the leaf's driver
+brought it from 544.4 to 528.2 ps at the tree step, against a mean of
+490.8 ps.
+
+Routing
+-------
+
+Hold repair at global route added 328 buffers. Global routing had no
+overflow and setup stood at +24.6 ps. Detailed routing took 2,538 s at 8
+threads, with the partition's ECO routing beside it, and ended with no
+violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 2538 seconds: detailed_route ...
+
+The flow's final report read +14.9 ps of setup at SS, with the worst slew
+0.6% under its limit.

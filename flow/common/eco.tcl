@@ -9,6 +9,10 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Keep the flow's cell restrictions. Without them the resizer took HB delay
+# cells as fanout buffers, with over 500 ps of slew behind them.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # constraints as the flow reads them after the tree
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
@@ -59,7 +63,13 @@ global_route -start_incremental
 # Repair slew first
 # The resizer estimates a net that it touches from its global route, and a
 # net whose cell was swapped has none until the router's incremental pass
-# (RSZ-0074), so slew goes ahead of the swaps.
+# (RSZ-0074), so slew goes ahead of the swaps. With ECO_MAX_FANOUT it also
+# splits every net with more loads: the placement repair left BUFx10s
+# driving over 100 loads, whose slew at FF lies within a few percent of the
+# limit and crossed it wherever a route came out longer.
+if {[info exists ::env(ECO_MAX_FANOUT)]} {
+  set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Swap threshold voltages next

@@ -80,6 +80,34 @@ proc port_reg_driver {net depth} {
   return ""
 }
 
+# {port flops broadcast} of every port that reaches port registers
+proc port_reg_find {block skip max_flops} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} continue
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set flops [port_reg_loads $net 0]
+      if {[lsearch -exact $flops NONE] >= 0 || ![llength $flops]} continue
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [port_reg_driver $net 0]
+      if {$driver eq ""} continue
+      set flops [list $driver]
+    } else {
+      continue
+    }
+    lappend found [list $bterm $flops [expr {[llength $flops] > $max_flops}]]
+  }
+  return $found
+}
+
 proc port_reg_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -100,35 +128,12 @@ proc port_reg_place {{report_only 0}} {
   set before_max 0.0
   set after_max 0.0
   set placed [dict create]
-  foreach bterm [$block getBTerms] {
+  foreach entry [port_reg_find $block $skip $max_flops] {
+    lassign $entry bterm flops broadcasting
     set name [$bterm getName]
-    set skipped 0
-    foreach pattern $skip {
-      if {[string match $pattern $name]} {
-        set skipped 1
-      }
-    }
-    if {$skipped} {
-      continue
-    }
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT"} {
-      set flops [port_reg_loads $net 0]
-      if {[lsearch -exact $flops NONE] >= 0 || ![llength $flops]} {
-        continue
-      }
-      if {[llength $flops] > $max_flops} {
-        incr broadcast
-        lappend lines [format "%-28s broadcast to %d flops, left in place" $name [llength $flops]]
-        continue
-      }
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-      set driver [port_reg_driver $net 0]
-      if {$driver eq ""} {
-        continue
-      }
-      set flops [list $driver]
-    } else {
+    if {$broadcasting} {
+      incr broadcast
+      lappend lines [format "%-28s broadcast to %d flops, left in place" $name [llength $flops]]
       continue
     }
     set pin [$bterm getBBox]

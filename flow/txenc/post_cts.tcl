@@ -1,8 +1,8 @@
 # txenc timing repair after the clock tree
 
-# Clock each queue macro through a buffer of its own, fed from the net
-# above the leaf of the queue register nearest its clock pin, so that the
-# macro is clocked about with its registers. Hung on the leaf itself, its
+# Clock each queue macro through a buffer of its own, fed from the net two
+# levels above the leaf of the queue register nearest its clock pin, so that
+# the macro is clocked a little ahead of its registers. Hung on the leaf itself, its
 # clock pin slowed that leaf by 80 ps at SS. The queue's registers are all
 # on clk_core and none is behind a clock gate.
 global txenc_queue_clocks txenc_pair_clocks
@@ -37,6 +37,14 @@ foreach entry $txenc_queue_clocks {
     }
     set leaf_driver [[[$best getNet] getFirstOutput] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
+    # Go one more buffer up where there is one, so that the macro is clocked
+    # a tree level ahead of its registers. Beside them, three of its write
+    # data inputs missed hold at FF by 3 ps in sign-off after the flow had
+    # repaired them with 12 ps of margin.
+    set above [$parent getFirstOutput]
+    if {$above ne "NULL" && [regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+        set parent [[[$above getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $macro_buffer_master "[$inst getName]_clock_buffer"]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
@@ -50,49 +58,68 @@ foreach entry $txenc_queue_clocks {
 }
 
 # Feed each partition's clock pin from the clk_core port through a buffer
-# of its own, placed at the port. balance_feeds below then delays either
-# the feeds or the top's own tree, so that the partitions' registers run
-# with the top's at the insertion delay that the views give.
-# repair_clock_nets splits the long wires to the partitions every 100 um,
-# and the buffers it chose are made BUFx16f. At its own distance it left
-# one wire of up to 150 um, which reached the partition's pin with 224 ps of
-# slew at SS. Every 50 um, with the small buffers it picks, the south
-# partitions' feeds took 270 ps at SS, 100 ps more than the north ones.
+# of its own, placed at the port, and a chain of BUFx16f every 80 um along
+# the port strip and down the channel beside the partition's pin.
+# balance_clocks.tcl then delays either the feeds or the top's own tree, so
+# that the partitions' registers run with the top's at the insertion delay
+# that the views give. repair_clock_nets did this work before: at its own
+# distance it left a 150 um wire with 224 ps of slew at the pin, every 50 um
+# its small buffers took 270 ps to a south partition, and every 100 um it
+# also split the clk_up leaves, whose new buffers drove registers 70 um
+# apart past the 60 ps clock-slew limit.
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set core [$block getCoreArea]
+set step [ord::microns_to_dbu 80]
+set inset [ord::microns_to_dbu 3]
 foreach entry $txenc_pair_clocks {
     lassign $entry inst original
     set name [$inst getName]
     set buffer [odb::dbInst_create $block $root_master "${name}_clock_root"]
-    $buffer setLocation [$port_box xMin] [expr {[$core yMax] - [$root_master getHeight]}]
+    set x [$port_box xMin]
+    set y [expr {[$core yMax] - [$root_master getHeight]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $port_net
+
+    # repeaters along the strip, then down beside the pin
+    lassign [[$inst findITerm clk_core] getAvgXY] found pin_x pin_y
+    if {abs($pin_x - [[$inst getBBox] xMin]) < abs($pin_x - [[$inst getBBox] xMax])} {
+        set channel_x [expr {int($pin_x) - $inset - [$feed_master getWidth]}]
+    } else {
+        set channel_x [expr {int($pin_x) + $inset}]
+    }
+    set points {}
+    set length [expr {abs($channel_x - $x) + abs($y - int($pin_y))}]
+    for {set distance $step} {$distance < $length - $step / 2} {incr distance $step} {
+        set along [expr {min($distance, abs($channel_x - $x))}]
+        set down [expr {$distance - $along}]
+        lappend points [list [expr {$x + ($channel_x > $x ? $along : -$along)}] [expr {$y - $down}]]
+    }
+    set driver [$buffer findITerm Y]
+    set index 0
+    foreach point $points {
+        set repeater [odb::dbInst_create $block $feed_master "${name}_clock_feed_$index"]
+        $repeater setLocation {*}$point
+        $repeater setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_clk_core_$index"]
+        $net setSigType CLOCK
+        $driver connect $net
+        [$repeater findITerm A] connect $net
+        set driver [$repeater findITerm Y]
+        incr index
+    }
     set net [odb::dbNet_create $block "${name}_clk_core"]
     $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    $driver connect $net
     [$inst findITerm clk_core] connect $net
-    puts "fed ${name}/clk_core from the clk_core port through ${name}_clock_root"
+    puts [format "fed %s/clk_core from the clk_core port through %s_clock_root and %d repeaters over %.0f um" \
+        $name $name $index [ord::dbu_to_microns $length]]
 }
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 100
-set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach entry $txenc_pair_clocks {
-    set net [[[$block findInst "[[lindex $entry 0] getName]_clock_root"] findITerm Y] getNet]
-    while {$net ne "NULL"} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-                $inst swapMaster $feed_master
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        set net $next
-    }
-}
+detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -215,8 +242,6 @@ dict for {name arrivals} $gated {
 }
 
 estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
 lassign [txenc_core_arrivals $block $port_net] free gated
 set means {}
 dict for {name arrivals} $gated {
@@ -225,6 +250,7 @@ dict for {name arrivals} $gated {
 puts [format "after the moves: free registers at %.1f ps, gated branches from %.1f to %.1f ps at SS" \
     [txenc_mean $free] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 source [file join [file dirname [info script]] balance_clocks.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 global_connect
 
