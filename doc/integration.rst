@@ -108,25 +108,22 @@ insertion delay of its view:
 ========= ========================= =============================================
 View      Clock path                Insertion delay at SS, FF and TT
 ========= ========================= =============================================
-txenc     clk_core pin to the top's [figure: clk_core insertion delay of the
-          registers                 txenc view to the top's registers at SS, FF
-                                    and TT, from the closing run]
-txenc     clk_up pin to the         [figure: clk_up insertion delay of the txenc
-          pass-through registers    view to the pass-through registers at SS, FF
-                                    and TT, from the closing run]
-line_pair clk_core pin to the       [figure: clk_core insertion delay of the
-          partition's registers     line_pair view to its registers at SS, FF and
-                                    TT, from the closing run]
+txenc     clk_core pin to the top's 454 ps, 278 ps and 341 ps
+          registers
+txenc     clk_up pin to the         353 ps, 232 ps and 275 ps
+          pass-through registers
+line_pair clk_core pin to the       283 ps, 174 ps and 213 ps
+          partition's registers
 ========= ========================= =============================================
 
-The last runs give an idea of these figures. The routed top had a clk_core
-latency of 397 ps to its registers with 123 ps of skew at SS, and its clk_up
-port registers had a mean arrival of 336 ps at SS (run record *txenc route
-and first full sign-off run*). The partition's registers sit 143 ps to
-312 ps behind its clock pin at SS (run record *txenc scan and clock tree*).
-The line_pair figure is used inside txenc, where each partition's clock pin
-is fed from the clk_core pin through a separate buffer
-(``flow/txenc/post_cts.tcl``).
+These are the mean clock arrivals at the registers that the sign-off runs
+of both levels measured (run records *line_pair third route* and *txenc
+rebuilt on the routed partition's views*), at SS, FF and TT in that order,
+with the driver of the SDC at the clock pin. They rest on the fakeram
+models and are estimates. Inside txenc each partition's clock pin is fed
+from the clk_core pin through a buffer and repeaters of its own, balanced
+so that the partitions' registers run within 25 ps of the top's at SS and
+within 35 ps at FF (``flow/txenc/balance_clocks.tcl``).
 
 The constraints drive every input, the clocks included, from a
 BUFx4_ASAP7_75t_R and load every output with 10 fF. Drive the ports at least
@@ -313,15 +310,15 @@ its own run. The second route of the partition dropped 0.607% on VDD (run
 record *line_pair second route: denser M5 straps*), and the routed top
 dropped 1.30% on VSS and 1.26% on VDD (run record *txenc route and first full
 sign-off run*). Both are within the shares, and both are estimates. The
-final drops are [figure: static IR drop per rail inside line_pair and at
-txenc, from the closing run].
+final drops are 0.83% on VDD inside line_pair and 1.48% at txenc (run
+records *line_pair third route* and *txenc rebuilt on the routed
+partition's views*), against the shares of 1.0% and 2.0%.
 
 Note that the power runs at TT in the workload put more into the macros
 than the check assumes. The eight table macros of a partition drew 46.6 mW
 (run record *line_pair first full sign-off run*), and the four queue macros
 drew 35.3 mW (run record *txenc route and first full sign-off run*). One copy
-draws [figure: total power of one txenc copy at TT in the workload,
-partitions included, from the closing run].
+draws 46.9 mW at TT in the workload, 35.3 mW of it in the queue macros, with each partition counted at what its Liberty view states (run record *txenc rebuilt on the routed partition's views*), which makes the figure an estimate.
 
 Upstream bus
 ------------
@@ -426,24 +423,24 @@ from that view with a 10% derate.
 Status
 ------
 
-Nothing on this page comes from a signed-off database, and ``make signoff``
-has not yet run end to end from a clean checkout. Its parts ran one by one,
-and the last full runs of the two levels left these items open, each listed
+Nothing on this page comes from a signed-off database. Both levels were
+built again from the frozen RTL (commit 65bae7a) and had one full sign-off
+run each, recorded in ``runs/signoff.csv``. ``make signoff`` has not yet
+run end to end from a clean checkout. These items stay open, each listed
 with its figure in ``signoff/pending``:
 
 ========== ====================================================== ===============
 Level      Open item                                              Run record
 ========== ====================================================== ===============
-line_pair  setup -9.3 ps at SS on one input path (tbl_data[29]),  *line_pair
-           and slew 5 ps over at FF on 27 pins. No attempt of     second route:
-           the timing ECO has given a routed database yet.        denser M5
-                                                                  straps*
-txenc      setup -21.8 ps at up_out[75], hold -3.1 ps at FF on    *txenc route
-           the write data of queue macro 0, slew over the limit   and first full
-           on 29 pins, and the clk_up skew and slew above. The    sign-off run*
-           top was built against the partition's first-route
-           views.
-flat       hold -13.9 ps at FF into u_pair3, since the            *txenc route
-           partitions' registers run about 130 ps behind the      and first full
-           top's                                                  sign-off run*
+line_pair  slew at FF on 27 pins, up to 326.8 ps against 320 ps,  *line_pair
+           all loads of one high-fanout net of the placement      third route*
+           repair
+txenc      clock slew at TT on one clk_up leaf, 94.1 ps against   *txenc rebuilt
+           60 ps on 6 pins                                        on the routed
+                                                                  partition's
+                                                                  views*
+flat       hold -0.1 ps at FF on one endpoint inside u_pair2      *txenc rebuilt
+                                                                  on the routed
+                                                                  partition's
+                                                                  views*
 ========== ====================================================== ===============

@@ -121,4 +121,59 @@ The pin belongs to a net that the ECO did not touch, and with that net
 freed the violations grew to 1,851 in the first pass, so the attempt was
 stopped. The stage now drops every signal wire and routes the whole
 partition again along the global routes, the second way that the tool
-notes name for DRT-1231.
+notes name for DRT-1231. That routed clean in eight passes (6,830
+violations after the first, 0 at the end), and this database is the
+partition that the views, the top and sign-off read (flow variant eco):
+
+.. code-block:: text
+
+   eco: 4 nets to route again
+   eco: 17618 nets lose their wires and are routed again along their global routes
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its LEF differs from the base variant's in one figure, the lowest routed
+shape (0.103 um from the bottom edge, against 0.139 um), so the top was
+built again on these views (record 13).
+
+Sign-off of the partition after the ECO
+---------------------------------------
+
+``signoff run signoff/line_pair.toml --record``:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 283 s
+           fail slew/func/FF: 27 pins over; worst _15993_/A1 0.3268 ns (at most 0.32), _15997_/A1 0.3268 ns (at most 0.32)
+   SIGNOFF OPEN line_pair (not signed off): 27 passed; open: electrical
+
+Every other check passed, among them slack, clocks, ir (0.83% on VDD),
+drc, lvs, gatesim, equiv, coverage (100% of lines and branches) and mutants
+(29 of 30, 19 of 20). Power in the workload is 51.5 mW, 46.6 mW of it in
+the table macros.
+
+Setup rose to +19.5 ps and hold to +7.0 ps. The slew at FF now misses on
+27 pins, up to 326.8 ps, all loads of net2138, another BUFx10 of the
+placement repair with 109 loads, which the full reroute made longer.
+
+A second ECO pass split every net above 32 loads (``ECO_MAX_FANOUT``,
+294 buffers on 165 nets) before the full reroute. Its first try took HB
+delay cells as fanout buffers, since the stage did not yet read the flow's
+dont_use list, and its final report read -277.9 ps. With the list, slew met
+with 8% to spare, but setup fell to -28.7 ps in the flow's final report:
+the fanout trees sat on paths that the session had estimated from
+placement. That pass (flow variant eco2) was not kept. Its LEF equalled the
+kept ECO's.
+
+============================== =========== ============ =============
+Partition                      setup (SS)  hold (FF)    slew at FF
+============================== =========== ============ =============
+second route (record 08)       -9.3 ps     +3.3 ps      27 pins, 325.4 ps
+third route, base              +2.4 ps     +4.8 ps      4 pins, 320.5 ps
+after the ECO (kept)           +19.5 ps    +7.0 ps      27 pins, 326.8 ps
+ECO with fanout 32 (flow)      -28.7 ps    -            met, 8% margin
+============================== =========== ============ =============
+
+The slew miss stays in ``signoff/pending``. Its class is the high-fanout
+net of the placement repair, and the fix at its cause is a fanout limit
+before placement repair, which needs a new route of the partition and,
+through its LEF, of the top.

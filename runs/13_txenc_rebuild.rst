@@ -95,3 +95,102 @@ violation:
 
 The flow's final report read +14.9 ps of setup at SS, with the worst slew
 0.6% under its limit.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/txenc.toml --record``, with the partition after its
+ECO (record 12):
+
+.. code-block:: text
+
+   OPEN  clocks       14 of 16 items passed, 277 s
+           fail slew/func/TT: 94.059 ps (at most 60), u_passthrough.up_out[201]$_DFF_P_/CLK; 6 of 4135 pins over
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN txenc (not signed off): 27 passed; open: clocks, levels
+
+Every other check passed, among them slack, electrical, structure, macros
+(the LEF is the partition's), ir, drc (175 of 875 windows), lvs, gatesim,
+equiv, crossings, coverage and mutants. levels ran at the start, while the
+partition's own run of the same GDS was still going, and an ``--only
+levels`` run afterwards read that run's verdict, SIGNOFF OPEN.
+
+========================== ============================= =========================
+Figure                     record 11                     this run
+========================== ============================= =========================
+setup slack, SS            -21.8 ps (up_out[75])         +16.6 ps
+hold slack, FF             -3.1 ps (queue macro 0)       +2.4 ps
+clk_up port skew           98.8 ps against 62.5 ps       within the limit
+clock slew at TT           198 ps, 83 pins               94.1 ps, 6 pins
+slew on long nets, SS      392 ps, 29 pins               within the limit
+flat setup, SS             -21.8 ps                      +16.6 ps
+flat hold, FF              -13.9 ps                      -0.1 ps
+static IR drop             1.30% (VSS), limit 2.5%       1.48%, limit 2.0%
+power, TT workload         46.5 mW                       46.9 mW
+clock latency, SS          397 ps                        454 ps
+placed cells (top)         18,643                        19,109
+cell area (top)            2,950.3 um2                   3,080.2 um2
+coverage                   99.4% and 99.2%               99.4% and 99.2%
+mutants                    30 of 30, 17 of 20            30 of 30, 17 of 20
+========================== ============================= =========================
+
+Power and IR drop take the partitions and the queue macros at what their
+Liberty and the specification's 6 mW per queue macro state, so they are
+estimates.
+
+The clock slew miss sits on one clk_up leaf, clknet_3_3__leaf_clk_up_west,
+whose cluster joins fourteen stage-1 registers at x = 5 to 37 um with
+up_out[201] at x = 117 um. The top's tree builder has no limit on a
+cluster's diameter; CTS_CLUSTER_DIAMETER would split it, and needs a new
+tree and route.
+
+Flat timing and the views
+-------------------------
+
+``make check-flat-timing`` timed both levels' final netlists with both
+SPEFs:
+
+.. code-block:: text
+
+   flat_timing: func   SS     hold        15.5         0.0
+   flat_timing: func   SS     setup       16.6         0.0
+   flat_timing: func   FF     hold        -0.1        -0.1
+   flat_timing: shift  SS     hold        30.9         0.0
+   flat_timing: shift  SS     setup      457.2         0.0
+   flat_timing: shift  FF     hold         4.6         0.0
+   flat_timing: FAIL: negative slack: hold func FF -0.1 ps
+
+The one endpoint lies inside u_pair2, from u_fifo_a.g_word[14].word[4] to
+the scan input of u_fifo_a.write_pointer[0], where the partition alone
+reads +7.0 ps. Hold inside a block thus reads 7.1 ps worse flat here, more
+than the 4 to 6 ps that the ECO stage's 5 ps hold margin allowed for.
+
+``make handoff-compare`` timed the top with the partition's hand-off
+Liberty against the same flat timing:
+
+.. code-block:: text
+
+   compare_views: corner check    views ps   flat ps  views - flat ps
+   compare_views: SS     setup        16.6      16.6              0.0
+   compare_views: SS     hold         16.6      15.5              1.1
+   compare_views: FF     setup       244.0     230.0             14.0
+   compare_views: FF     hold          2.4      -0.1              2.5
+
+The views read setup at SS as flat timing does. At FF they read 2.5 ps
+better on hold and 14 ps better on setup, where the FF setup paths have
+over 200 ps to spare. The hold difference is of the size that the tool
+notes give for a block timed flat against alone (4 to 6 ps); the paths
+were not compared one by one in this run.
+
+Own checks on these databases
+-----------------------------
+
+All passed: the scan shift of all twelve chains of the top and both of the
+partition, with each failing on a cut chain; four-state at both levels;
+SLVT (partition 3.1%, top 0.0%); channels (12.000 um); the floorplan checks
+of both levels; the withdrawn-shape check (259 files, and every hand-off
+view); both latencies on the RTL and on the routed netlists (table read
+3 cycles in 16 of 16 reads, swap 3 cycles in 8 of 8 selects); and the
+hand-off views of both levels (12 views each, LEF on the planned layers).
+The top's floorplan check expected only the synchronizer's plain flops and
+failed on the scan pipeline's 16; it now counts both.

@@ -140,3 +140,53 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 2,950.3, top logic only
      - 11
+   * - third route, margins and port registers, c843450
+     - line_pair
+     - final (GDS), sign-off of the base variant
+     - +2.4 (sign-off)
+     - 0
+     - +4.8 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,687.8
+     - 12
+   * - ECO stage with full reroute, 4f5fdc0
+     - line_pair
+     - ECO (flow variant eco), full sign-off
+     - +19.5 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     - -
+     - 0 router violations, drc pass
+     - 2,688.7
+     - 12
+   * - ECO splitting fanout above 32, 65bae7a
+     - line_pair
+     - ECO (flow variant eco2), not kept
+     - -28.7 (flow)
+     - -
+     - -
+     - -
+     - 0 router violations
+     - 294 buffers added
+     - 12
+   * - every port register at its pin, c843450
+     - txenc
+     - global route (trial), stopped
+     - -
+     - -
+     - -
+     - not converged after 23 extra iterations
+     - -
+     - top logic only
+     - 13
+   * - rebuilt on the ECO's views, 65bae7a
+     - txenc
+     - final (GDS), full sign-off
+     - +16.6 (sign-off; flat +16.6)
+     - 0
+     - +2.4 (sign-off, FF; flat -0.1)
+     - 0
+     - 0 router violations, drc pass
+     - 3,080.2, top logic only
+     - 13

@@ -29,6 +29,9 @@ NORTH = ("clk_core", "rst_core_n", "dtu_", "rtx_", "cfg_", "sym_", "scan_", "tes
 SOUTH = ("pre_",)
 
 SYNCHRONIZER_FLOPS = 4
+# Each of the eight partition chains has a plain register on its way in and
+# one on its way out (rtl/scan_pipeline.sv).
+SCAN_PIPELINE_FLOPS = 16
 TOP_CHAINS = ("scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]")
 
 report = common.report
@@ -174,8 +177,9 @@ def check_scan(facts):
     if facts["scan_flops"] == 0:
         print("check_floorplan: not checked: scan chains, since the top has no scan flops yet")
         return
-    report(facts["plain_flops"] <= SYNCHRONIZER_FLOPS,
-           f"{facts['scan_flops']} scan flops, {facts['plain_flops']} other flops (the synchronizer has {SYNCHRONIZER_FLOPS})")
+    report(facts["plain_flops"] <= SYNCHRONIZER_FLOPS + SCAN_PIPELINE_FLOPS,
+           f"{facts['scan_flops']} scan flops, {facts['plain_flops']} other flops (the synchronizer has "
+           f"{SYNCHRONIZER_FLOPS} and the scan pipeline {SCAN_PIPELINE_FLOPS})")
     chains = {start: (length, end) for start, length, end in facts.get("chains", [])}
     for start in TOP_CHAINS:
         length, end = chains.get(start, (0, "nothing"))
