@@ -171,44 +171,50 @@ Each partition builds its own clock tree from its clk_core pin. The top's
 clk_core tree starts at the north pin and drives the four partition clock
 pins and the top's registers, so that a partition's registers run with the
 top's. The SRAM clock pins hang on the register tree. The clk_up tree
-serves only the two pass-through stages along the horizontal channel, each
-from a root buffer of its own at the centre of its registers.
+serves only the two pass-through stages along the horizontal channel, from
+two root buffers, each at the centre of one of two groups of registers split
+where they come out tightest along x.
 
 The top's flow builds this in steps around the tree builder. The
 partitions' and the queue macros' clock pins are taken off the net before
 the tree is built, because the builder balances such pins on a tree of
 their own. Afterwards each partition is fed from the clk_core pin through a
-buffer of its own and BUFx16f repeaters every 100 um. Each queue macro gets
-a buffer on the net above its registers' leaf. Each clock gate then moves
+buffer of its own and BUFx16f repeaters every 80 um. Each queue macro gets
+a buffer on the net two levels above its registers' leaf, a tree level
+ahead of them, which pays for part of the macro's hold at its inputs. Each clock gate then moves
 up the tree by the depth of the branch behind it, to a net within 30 um
 whose arrival cancels that branch. Then ``flow/txenc/balance_clocks.tcl``
 brings the two pass-through stages within 10 ps of each other at SS, and
 balances each partition's registers (its feed's arrival plus the insertion
 delay that its view gives) against the mean of the top's registers. The
 feeds of the earlier partitions are delayed to the latest one, and then the
-top's own tree is delayed to the partitions, one buffer at a time. Last,
-the top's own scan chains are restitched so that neighbours share a clock
-leaf.
+top's own tree is delayed to the partitions, one buffer at a time. Port
+registers of the free tree that lie more than 30 ps from the mean move to a
+nearer leaf or get a buffer of their own (``flow/txenc/port_skew.tcl``).
+Last, the top's own scan chains are restitched so that neighbours share a
+clock leaf.
 
 The budget follows from the partitions. A partition's registers sit
-273 ps (SS) and 175 ps (FF) behind its clock pin on average (its views).
-The feed to a south partition runs about 250 um from the north pin and
-takes about 225 ps at SS with its repeaters, so the partitions' registers
-cannot run earlier than about 500 ps at SS, and the top's registers are
-delayed to them. The top's tree from SS to FF speeds up more than a
-partition's, so a partition balanced on the mean of its two corners runs
-up to 22 ps before the top's registers at SS and up to 35 ps after them at
-FF (the top's clock-tree report ``clock_balance.rpt``). That remainder is
-the skew across the hierarchy that the top's hold repair and its port
-budgets absorb:
+272 ps (SS) and 175 ps (FF) behind its clock pin on average (its views).
+The feed to a south partition runs about 240 um from the north pin, so the
+partitions' registers cannot run much earlier than about 500 ps at SS, and
+the top's registers are delayed to them. The top's tree speeds up more from
+SS to FF than a partition's, so a partition balanced on the mean of its two
+corners runs up to 24 ps before the top's registers at SS and up to 35 ps
+after them at FF. That remainder is the skew across the hierarchy that the
+top's hold repair and its port budgets absorb. The figures of the closing
+build (``clock_balance.rpt`` of the top's tree step, placement estimates):
 
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
-top registers, mean clock latency   about 515 ps about 275 ps
-partition registers against the top -22 to -4 ps +21 to +35 ps
-clk_up stages, mean latency         about 365 ps about 205 ps
+top registers, mean clock latency   524 ps       275 ps
+partition registers against the top -24 to -18 ps +19 to +35 ps
+clk_up groups, mean latency         386 to 388 ps 218 to 219 ps
 =================================== ============ ============
+
+Sign-off of the routed top measured a mean clock arrival of 454 ps at SS
+and 278 ps at FF at its registers, and 117 ps of skew at SS.
 
 Reset
 -----
@@ -245,7 +251,11 @@ slew, FF     at most 320 ps 325.4 ps       1.7%       10% under the limit
 
 Hold inside a partition reads 4 to 6 ps worse in flat timing across the
 hierarchy than in the partition alone, so the partition keeps that much on
-top of the gap. The top's hold margin is its own gap with 4 ps to spare.
+top of the gap, and its ECO stage repairs hold to 5 ps. The top's hold
+margin is its own gap with 4 ps to spare. In the closing run one endpoint
+inside a partition read 7.1 ps worse flat (+7.0 ps alone, -0.1 ps flat), so
+the partition's hold margin after routing needs at least 8 ps; it stays in
+``signoff/pending`` until a route with that margin.
 
 Partition timing budgets
 ------------------------
