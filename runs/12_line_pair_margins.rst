@@ -177,3 +177,17 @@ The slew miss stays in ``signoff/pending``. Its class is the high-fanout
 net of the placement repair, and the fix at its cause is a fanout limit
 before placement repair, which needs a new route of the partition and,
 through its LEF, of the top.
+
+Release run
+-----------
+
+``signoff run signoff/line_pair.toml --release`` on the same database:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 286 s
+           fail slew/func/FF: 27 pins over; worst _15993_/A1 0.3268 ns (at most 0.32), _15997_/A1 0.3268 ns (at most 0.32)
+   SIGNOFF FAIL line_pair (not signed off): 28 passed; failed: electrical
+
+The release bars turn the open item into a failure. Every other check,
+record among them, passed.

@@ -22,7 +22,10 @@ are those of commit 65bae7a, whose runs (runs/12 and runs/13) give every
 figure below, and it is **not signed off**: the sign-off command ended
 SIGNOFF OPEN for line_pair and SIGNOFF OPEN for txenc, and the items that
 stay open are listed under "What is closed and what is open". `signoff run
---release` was not run on it, since it fails on any open item. The
+--release` on the partition passed 28 checks (record among them, against
+`runs/signoff.csv`) and failed only electrical, its open slew at FF, as a
+release run fails on any open item (runs/12). The top's release run was
+not made, since its two open items would fail it the same way. The
 hand-off views of both levels (`make handoff`) are built from these
 databases, and `doc/integration.rst` tells the chip team what they hold.
 
