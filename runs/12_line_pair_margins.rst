@@ -185,7 +185,7 @@ Release run
 
 .. code-block:: text
 
-   FAIL  electrical   11 of 13 items passed, 286 s
+   FAIL  electrical   11 of 13 items passed, 238 s
            fail slew/func/FF: 27 pins over; worst _15993_/A1 0.3268 ns (at most 0.32), _15997_/A1 0.3268 ns (at most 0.32)
    SIGNOFF FAIL line_pair (not signed off): 28 passed; failed: electrical
 
