@@ -48,7 +48,7 @@ in `runs/` and the commit that produced it.
 | Top channels | <= 12 um | 12.000 um | make check-channels, 65bae7a |
 | Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 84,922 um2 (347.5 x 244.4 um, 1.42:1) | runs/12, runs/13 |
 | SLVT share | <= 25% of cells | partition 3.1%, top 0.0% | make check-slvt, 65bae7a |
-| Port-register skew | within 5% of the period | partition 16.3 ps; top 51.5 ps on clk_up (limit 62.5 ps), clk_core within 50 ps | runs/12, runs/13 |
+| Port-register skew | within 5% of the period | partition 16.3 ps; top within the limit on both clocks, largest 51.5 ps | runs/12, runs/13 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.83% (VDD); top 1.48% (10.3 mV) | runs/12, runs/13 |
 | DRC, LVS | clean | partition: both pass; top: both pass (DRC on 175 of 875 windows) | runs/12, runs/13 |
 | Slew at FF | Liberty's 320 ps | partition 326.8 ps on 27 pins (open); top within the limit | runs/12, runs/13 |
@@ -59,7 +59,7 @@ in `runs/` and the commit that produced it.
 
 ## What is closed and what is open
 
-Neither level is signed off. Both were built again this session from the
+Neither level is signed off. Both were built again from the
 frozen RTL with the flow of commit 65bae7a, and each had one full sign-off
 run, recorded in `runs/signoff.csv`:
 
@@ -76,7 +76,7 @@ run, recorded in `runs/signoff.csv`:
   (-0.1 ps), where a block's hold reads 7 ps worse flat than alone.
 
 Every open item stands in `signoff/pending` with its figure and cause.
-Closed this session: the partition's setup miss (port registers now lie
+Closed since the first full pass (runs/08 to runs/11): the partition's setup miss (port registers now lie
 within 7.2 um of their pins, repair margins from the flow-to-sign-off
 gap), the partition's and the top's IR against the shares of the locked
 limits, the top's LEF mismatch, its output setup, its hold at the queue
