@@ -35,12 +35,18 @@ drop-maps:
 # runs/signoff.csv, and the project's own checks. It takes hours and runs
 # outside CI. Every part runs even when an earlier one fails, and the
 # target fails at the end.
+#
+# The partition's sign-off runs at 4 threads beside the top's flow, and the
+# top's after both, since its levels check reads the partition's report.
 signoff:
 	$(MAKE) line_pair-eco
 	$(MAKE) line_pair-abstract
-	$(MAKE) txenc-final
 	status=0; \
-	signoff run signoff/line_pair.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/line_pair.toml -j 4 --record > build/signoff_line_pair.log 2>&1 & \
+	partition=$$!; \
+	$(MAKE) txenc-final || status=1; \
+	wait $$partition || status=1; \
+	cat build/signoff_line_pair.log; \
 	signoff run signoff/txenc.toml -j $(THREADS) --record || status=1; \
 	for target in line_pair-scan-check line_pair-scan-check-fault txenc-scan-check txenc-scan-check-fault \
 	    checks check-faults withdrawn-check line_pair-check txenc-check-floorplan line_pair-port-registers \

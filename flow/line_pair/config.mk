@@ -66,6 +66,11 @@ export MACRO_PLACEMENT_TCL = $(LINE_PAIR_DIR)/macros.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/common/utilization.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect_supplies.tcl
 
+# Limit fanout in placement repair, where the placer can still make room
+# for the new buffers (see resize.tcl).
+export PRE_RESIZE_TCL = $(LINE_PAIR_DIR)/resize.tcl
+export LINE_PAIR_MAX_FANOUT = 32
+
 # scan
 # Swap the flops at the floorplan and stitch the chains once the cells have
 # places. Global placement without pins is skipped, since pins.tcl has

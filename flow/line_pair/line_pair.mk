@@ -53,8 +53,9 @@ line_pair-final: line_pair-route
 # swaps threshold voltages first, then repairs slew, setup and hold with
 # the flow's margins against the final extraction, routes again only the
 # nets whose pins changed and writes the final views and GDS there. Hold
-# is repaired to 5 ps, the allowance for flat timing, since the flow and
-# sign-off read the same hold (doc/plan.rst, Repair margins).
+# is repaired to 12 ps, since the flow and sign-off read the same hold and
+# flat timing read one endpoint inside a partition 7.1 ps worse than the
+# partition alone (doc/plan.rst, Repair margins).
 LINE_PAIR_ECO_VARIANT ?= eco
 LINE_PAIR_ECO := $(LINE_PAIR_WORK)/results/asap7/line_pair/$(LINE_PAIR_ECO_VARIANT)
 line_pair_eco_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=$(LINE_PAIR_ECO_VARIANT) $(1))
@@ -65,7 +66,7 @@ line_pair-eco: line_pair-final
 	cp $(LINE_PAIR_RESULTS)/scan_chains.txt $(LINE_PAIR_ECO)/scan_chains.txt
 	$(call line_pair_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(abspath $(LINE_PAIR_RESULTS)) ECO_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC)) \
-	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_MAX_FANOUT=32)
+	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_MAX_FANOUT=32)
 	$(call line_pair_eco_orfs,do-6_report do-gds)
 
 # Rerun from a stage, for example make line_pair-clean-floorplan line_pair-place

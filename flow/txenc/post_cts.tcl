@@ -249,6 +249,7 @@ dict for {name arrivals} $gated {
 }
 puts [format "after the moves: free registers at %.1f ps, gated branches from %.1f to %.1f ps at SS" \
     [txenc_mean $free] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+source [file join [file dirname [info script]] split_leaves.tcl]
 source [file join [file dirname [info script]] balance_clocks.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]

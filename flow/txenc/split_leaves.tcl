@@ -1,0 +1,95 @@
+# txenc clk_up leaves split by distance
+
+# Hang the registers that lie more than 25 um from their clk_up leaf's
+# driver on a buffer of their own, placed among them and fed from the net
+# above the leaf. The tree builder fills its leaves by count, not by
+# distance, and the pass-through registers between the stages trail off
+# along the channel, so one west leaf reached a register 99 um away and
+# six of its pins read 94 ps of clock slew at TT against the 60 ps limit.
+global txenc_up_roots
+set split_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set reach [ord::microns_to_dbu 25]
+set split 0
+
+# Collect the leaves below each clk_up root
+set leaves {}
+set queue [lmap root $txenc_up_roots {[$root findITerm Y] getNet}]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+            lappend registers $iterm
+        } elseif {[regexp {^BUF} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    if {[llength $registers]} {
+        lappend leaves [list $net $registers]
+    }
+}
+
+foreach leaf $leaves {
+    lassign $leaf net registers
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+
+    # Group the far registers around the first one left, each group
+    # within 25 um of its first register.
+    set groups {}
+    while {[llength $far]} {
+        set far [lassign $far first]
+        lassign $first pin first_x first_y
+        set group [list $first]
+        set rest {}
+        foreach entry $far {
+            lassign $entry pin x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        lappend groups $group
+    }
+
+    # Give each group a buffer at its centre, on the net above the leaf
+    set parent [[$driver findITerm A] getNet]
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            lassign $entry pin x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name "[$net getName]_split_$split"
+        set buffer [odb::dbInst_create $block $split_master $name]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_clk"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $output
+        foreach entry $group {
+            set pin [lindex $entry 0]
+            $pin disconnect
+            $pin connect $output
+        }
+        puts [format "split_leaves: %d registers of %s moved to %s, fed from %s" \
+            [llength $group] [$net getName] $name [$parent getName]]
+        incr split
+    }
+}
+puts "split_leaves: [llength $leaves] clk_up leaves, $split new buffers"
