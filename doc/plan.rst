@@ -191,6 +191,12 @@ feeds of the earlier partitions are delayed to the latest one, and then the
 top's own tree is delayed to the partitions, one buffer at a time. Port
 registers of the free tree that lie more than 30 ps from the mean move to a
 nearer leaf or get a buffer of their own (``flow/txenc/port_skew.tcl``).
+The tree builder fills the clk_up leaves by count, and the pass-through
+registers trail along the channel between the two stages, so a leaf could
+reach a register 99 um from its driver. Registers more than 25 um from
+their leaf's driver therefore move onto a BUFx4f of their own, placed among
+them and fed from the net above the leaf (``flow/txenc/split_leaves.tcl``),
+before the stages are balanced.
 Last, the top's own scan chains are restitched so that neighbours share a
 clock leaf.
 
@@ -242,20 +248,32 @@ route (runs/08):
 Check        flow read      sign-off read  gap        margin in the flow
 ============ ============== ============== ========== ==========================
 setup, SS    +0.09 ps       -9.3 ps        9.4 ps     15 ps
-hold, FF     +3.3 ps        +3.3 ps        0          10 ps in a partition
-                                                      (4 to 6 ps for flat timing)
+hold, FF     +3.3 ps        +3.3 ps        0          10 ps in a partition,
+                                                      12 ps in its ECO stage
+                                                      (for flat timing)
 hold, FF,    +5 ps          -3.1 ps        8.1 ps     12 ps
 top                         (runs/11)
 slew, FF     at most 320 ps 325.4 ps       1.7%       10% under the limit
+slew, SS,    10.7% under    2.6% over      13.3%      20% under the limit
+top          (global route) (trial route)
 ============ ============== ============== ========== ==========================
 
-Hold inside a partition reads 4 to 6 ps worse in flat timing across the
-hierarchy than in the partition alone, so the partition keeps that much on
-top of the gap, and its ECO stage repairs hold to 5 ps. The top's hold
-margin is its own gap with 4 ps to spare. In the closing run one endpoint
-inside a partition read 7.1 ps worse flat (+7.0 ps alone, -0.1 ps flat), so
-the partition's hold margin after routing needs at least 8 ps; it stays in
-``signoff/pending`` until a route with that margin.
+Hold inside a partition reads worse in flat timing across the hierarchy
+than in the partition alone, so the partition keeps that much on top of the
+gap. The first estimate was 4 to 6 ps, and its ECO stage repaired hold to
+5 ps. In the closing run of commit 65bae7a one endpoint inside a partition
+read 7.1 ps worse flat (+7.0 ps alone, -0.1 ps flat), so the ECO stage now
+repairs hold to 12 ps, the 7.1 ps with 5 ps to spare. The top's hold margin
+is its own gap with 4 ps to spare.
+
+The slew margin alone did not hold the high-fanout nets of the placement
+repair at FF. With no fanout limit, one BUFx10 drove 109 loads, read within
+a few percent of the 320 ps limit at placement, and crossed it once routed
+(326.8 ps). The partition's placement repair therefore splits every net of
+more than 32 loads (``flow/line_pair/resize.tcl``), while the placer can
+still make room for the new buffers, and the ECO stage splits any such net
+that later repair makes. Splitting them only in the ECO stage, after
+routing, met the slew but cost 28.7 ps of setup.
 
 Partition timing budgets
 ------------------------

@@ -110,10 +110,13 @@ export POST_CTS_TCL = $(TXENC_DIR)post_cts.tcl
 # Repair margins, from the gap between the flow and sign-off (see
 # doc/plan.rst, Repair margins). Setup takes the partition's 15 ps. Hold
 # was repaired to +5 ps and sign-off read -3.1 ps at FF, so the margin is
-# that 8 ps gap and 4 ps more. Slew is repaired 10% under the limit.
+# that 8 ps gap and 4 ps more. Slew is repaired 20% under the limit: a
+# trial route of the top read its worst slew 10.7% under the limit at
+# global route and 2.6% over it once routed (an INVx1 into 50 um of wire,
+# 328.3 ps against 320 ps at SS), a gap of 13.3%.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 12
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
