@@ -198,7 +198,10 @@ proc txenc_free_nets {port_net} {
 # branch. Each gate takes the net within 30 um whose arrival comes closest
 # to the free registers' mean less the branch, and no earlier than its
 # enable's setup allows. Nets further away were tried and their long wires
-# made the gates late again.
+# made the gates late again. The net's driver must also lie within 60 um:
+# sixteen gates of the merger took an upper net of the tree whose driver
+# stood 106 um away, and its slew at their clock pins reached 334 ps at SS
+# at global route.
 lassign [txenc_core_arrivals $block $port_net] free gated
 set register_mean [txenc_mean $free]
 set tree [txenc_free_nets $port_net]
@@ -224,7 +227,9 @@ dict for {name arrivals} $gated {
             lassign $place px py
             set distance [expr {min($distance, (abs($px - $x) + abs($py - $y)) / double($dbu))}]
         }
-        if {$net ne [$gate_pin getNet] && ($distance > 30 || $arrival < $earliest)} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$net ne [$gate_pin getNet] && ($distance > 30 || $reach > 60 || $arrival < $earliest)} continue
         set cost [expr {abs($arrival - $target)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $net
