@@ -106,6 +106,12 @@ line_pair-port-registers:
 	  PORT_REGISTER_ODB=$(abspath $(LINE_PAIR_ECO))/6_final.odb \
 	  PORT_REGISTER_REPORT=$(abspath $(LINE_PAIR_WORK))/reports/asap7/line_pair/eco/port_registers_final.rpt)
 
+# picture of the final partition's GDS, for runs/
+.PHONY: line_pair-picture
+line_pair-picture:
+	mkdir -p build/pictures
+	$(PYTHON_EXE) flow/common/gds_picture.py $(LINE_PAIR_ECO)/6_final.gds build/pictures/line_pair_route.png
+
 # checks
 line_pair-utilization:
 	$(call line_pair_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/utilization.tcl \
