@@ -108,22 +108,22 @@ insertion delay of its view:
 ========= ========================= =============================================
 View      Clock path                Insertion delay at SS, FF and TT
 ========= ========================= =============================================
-txenc     clk_core pin to the top's 454 ps, 278 ps and 341 ps
+txenc     clk_core pin to the top's 453 ps, 274 ps and 338 ps
           registers
-txenc     clk_up pin to the         353 ps, 232 ps and 275 ps
+txenc     clk_up pin to the         345 ps, 227 ps and 268 ps
           pass-through registers
-line_pair clk_core pin to the       283 ps, 174 ps and 213 ps
+line_pair clk_core pin to the       285 ps, 176 ps and 215 ps
           partition's registers
 ========= ========================= =============================================
 
 These are the mean clock arrivals at the registers that the sign-off runs
-of both levels measured (run records *line_pair third route* and *txenc
-rebuilt on the routed partition's views*), at SS, FF and TT in that order,
-with the driver of the SDC at the clock pin. They rest on the fakeram
-models and are estimates. Inside txenc each partition's clock pin is fed
-from the clk_core pin through a buffer and repeaters of its own, balanced
-so that the partitions' registers run within 25 ps of the top's at SS and
-within 35 ps at FF (``flow/txenc/balance_clocks.tcl``).
+of both levels measured in the closing run (run record *Closing run from a
+clean checkout*), at SS, FF and TT in that order, with the driver of the SDC
+at the clock pin. They rest on the fakeram models and are estimates. Inside
+txenc each partition's clock pin is fed from the clk_core pin through a
+buffer and repeaters of its own, balanced so that the partitions' registers
+run within 20 ps of the top's at SS and within 41 ps at FF
+(``flow/txenc/balance_clocks.tcl``).
 
 The constraints drive every input, the clocks included, from a
 BUFx4_ASAP7_75t_R and load every output with 10 fF. Drive the ports at least
@@ -190,9 +190,10 @@ rst_core_n                        in   none      500 to the     500 to the
 
 In functional mode scan_en and test_mode are held low, but the scan ports
 keep their 500-ps budgets, because the specification's limits time every
-port in that mode. In the first full sign-off run of the routed top all
-ports met their budgets except up_out[75], which missed by 21.8 ps at SS (run
-record *txenc route and first full sign-off run*).
+port in that mode. In the closing run all ports met their budgets except
+up_out[201], which missed setup by 22.2 ps at SS, and three dtu_data inputs,
+which missed hold by up to 0.96 ps at FF (run record *Closing run from a
+clean checkout*).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -309,16 +310,22 @@ specification does, and the top counts each partition with the current of
 its own run. The second route of the partition dropped 0.607% on VDD (run
 record *line_pair second route: denser M5 straps*), and the routed top
 dropped 1.30% on VSS and 1.26% on VDD (run record *txenc route and first full
-sign-off run*). Both are within the shares, and both are estimates. The
-final drops are 0.83% on VDD inside line_pair and 1.48% at txenc (run
-records *line_pair third route* and *txenc rebuilt on the routed
-partition's views*), against the shares of 1.0% and 2.0%.
+sign-off run*), with the partitions' current left out. In the closing run,
+the first in which the top's check counted each partition at its own run's
+51.5 mW, the partition dropped 0.50% on VDD and the top 3.20% on VDD and
+2.52% on VSS (run record *Closing run from a clean checkout*). The top's
+drop lies over the partitions and exceeds its 2.0% share, and with the
+partition's share the specification's 3% too. It stays open in
+``signoff/pending``, and the chip's budget above the bumps is not affected
+by it.
 
 Note that the power runs at TT in the workload put more into the macros
 than the check assumes. The eight table macros of a partition drew 46.6 mW
 (run record *line_pair first full sign-off run*), and the four queue macros
 drew 35.3 mW (run record *txenc route and first full sign-off run*). One copy
-draws 46.9 mW at TT in the workload, 35.3 mW of it in the queue macros, with each partition counted at what its Liberty view states (run record *txenc rebuilt on the routed partition's views*), which makes the figure an estimate.
+draws 252.9 mW at TT in the workload, with each partition counted at the
+51.5 mW of its own run (run record *Closing run from a clean checkout*),
+which makes the figure an estimate.
 
 Upstream bus
 ------------
@@ -423,24 +430,25 @@ from that view with a 10% derate.
 Status
 ------
 
-Nothing on this page comes from a signed-off database. Both levels were
-built again from the frozen RTL (commit 65bae7a) and had one full sign-off
-run each, recorded in ``runs/signoff.csv``. ``make signoff`` has not yet
-run end to end from a clean checkout. These items stay open, each listed
-with its figure in ``signoff/pending``:
+The partition is signed off: its run in the closing run ended SIGNOFF
+PASS. The top is not, so the views of txenc come from a routed database
+that is not signed off. Both levels were built with ``make signoff`` from a
+clean clone (commit 25b5155) and recorded in ``runs/signoff.csv``. These
+items stay open, each listed with its figure in ``signoff/pending``:
 
 ========== ====================================================== ===============
 Level      Open item                                              Run record
 ========== ====================================================== ===============
-line_pair  slew at FF on 27 pins, up to 326.8 ps against 320 ps,  *line_pair
-           all loads of one high-fanout net of the placement      third route*
-           repair
-txenc      clock slew at TT on one clk_up leaf, 94.1 ps against   *txenc rebuilt
-           60 ps on 6 pins                                        on the routed
-                                                                  partition's
-                                                                  views*
-flat       hold -0.1 ps at FF on one endpoint inside u_pair2      *txenc rebuilt
-                                                                  on the routed
-                                                                  partition's
-                                                                  views*
+txenc      setup at SS on up_out[201], -22.2 ps; its register     *Closing run
+           lies 230 um from its pin                               from a clean
+                                                                  checkout*
+txenc      hold at FF on three dtu_data inputs, -0.96 ps          *Closing run
+                                                                  from a clean
+                                                                  checkout*
+txenc      static IR drop 3.20% (VDD) and 2.52% (VSS) against     *Closing run
+           the top's 2.0% share                                   from a clean
+                                                                  checkout*
+flat       setup -22.2 ps at SS (up_out[201]) and hold -1.0 ps    *Closing run
+           at FF (two scan inputs of u_queue), both the top's     from a clean
+                                                                  checkout*
 ========== ====================================================== ===============

@@ -201,26 +201,27 @@ Last, the top's own scan chains are restitched so that neighbours share a
 clock leaf.
 
 The budget follows from the partitions. A partition's registers sit
-272 ps (SS) and 175 ps (FF) behind its clock pin on average (its views).
+275 ps (SS) and 177 ps (FF) behind its clock pin on average (its views).
 The feed to a south partition runs about 240 um from the north pin, so the
 partitions' registers cannot run much earlier than about 500 ps at SS, and
 the top's registers are delayed to them. The top's tree speeds up more from
 SS to FF than a partition's, so a partition balanced on the mean of its two
-corners runs up to 24 ps before the top's registers at SS and up to 35 ps
+corners runs up to 20 ps before the top's registers at SS and up to 40 ps
 after them at FF. That remainder is the skew across the hierarchy that the
 top's hold repair and its port budgets absorb. The figures of the closing
 build (``clock_balance.rpt`` of the top's tree step, placement estimates):
 
-=================================== ============ ============
-Figure                              SS           FF
-=================================== ============ ============
-top registers, mean clock latency   524 ps       275 ps
-partition registers against the top -24 to -18 ps +19 to +35 ps
-clk_up groups, mean latency         386 to 388 ps 218 to 219 ps
-=================================== ============ ============
+=================================== ============== ==============
+Figure                              SS             FF
+=================================== ============== ==============
+top registers, mean clock latency   522 ps         271 ps
+partition registers against the top -20 to -14 ps  +25 to +40 ps
+clk_up groups, mean latency         387 to 390 ps  217 to 220 ps
+=================================== ============== ==============
 
-Sign-off of the routed top measured a mean clock arrival of 454 ps at SS
-and 278 ps at FF at its registers, and 117 ps of skew at SS.
+Sign-off of the routed top in the closing run measured a mean clock
+arrival of 453 ps at SS and 274 ps at FF at its registers, and 77 ps of
+skew at SS.
 
 Reset
 -----

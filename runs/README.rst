@@ -190,3 +190,63 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 3,080.2, top logic only
      - 13
+   * - fanout limit 32 at placement repair, 4b06ae3 (variant fo)
+     - line_pair
+     - global route (trial)
+     - +15.7
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 2,770.3
+     - 14
+   * - CTS_CLUSTER_DIAMETER 50 (variant cd)
+     - txenc
+     - clock tree (trial), not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clk_up leaf still 112.5 um wide
+     - 14
+   * - clk_up leaves split at 25 um (variant sl)
+     - txenc
+     - final (GDS), sign-off of clocks, slack, electrical
+     - +35.3 (sign-off)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - electrical failed: 328.3 ps at SS on 2 pins
+     - 14
+   * - closing run, 4b06ae3
+     - line_pair
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +3.9 (sign-off)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,715.6
+     - 14
+   * - closing run, first top, 7ad863b
+     - txenc
+     - detailed route, stopped
+     - +20.9 (global route)
+     - 0
+     - +9.5 (global route)
+     - 0
+     - -
+     - 334 ps of slew at 16 clock-gate pins
+     - 14
+   * - closing run, top, 25b5155
+     - txenc
+     - final (GDS), full sign-off, SIGNOFF FAIL
+     - -22.2 (sign-off, up_out[201])
+     - -22.2
+     - -0.96 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,065.4, top logic only
+     - 14

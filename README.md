@@ -11,23 +11,21 @@ hardened line-pair partitions, with 32 table macros and 4 queue macros.
 
 ![txenc routed](runs/txenc_route.png)
 
-The routed top of release 1.0: four partitions (blue) around the queue
+The routed top of the closing run: four partitions (blue) around the queue
 column (purple), with the pass-through stages (orange) in the horizontal
-channel. The partition's static drop map is `runs/line_pair_drop_vdd.png`.
+channel. The routed partition is `runs/line_pair_route.png`, and the static
+drop maps are `runs/line_pair_drop_vdd.png` and `runs/txenc_drop_vdd.png`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its design files
-are those of commit 65bae7a, whose runs (runs/12 and runs/13) give every
-figure below, and it is **not signed off**: the sign-off command ended
-SIGNOFF OPEN for line_pair and SIGNOFF OPEN for txenc, and the items that
-stay open are listed under "What is closed and what is open". `signoff run
---release` on the partition passed 28 checks (record among them, against
-`runs/signoff.csv`) and failed only electrical, its open slew at FF, as a
-release run fails on any open item (runs/12). The top's release run was
-not made, since its two open items would fail it the same way. The
-hand-off views of both levels (`make handoff`) are built from these
-databases, and `doc/integration.rst` tells the chip team what they hold.
+Release 1.0 is the commit that carries this section. Its design files are
+those of commit 25b5155, whose closing run (runs/14) gives every figure
+below, and it is **not signed off**. `make signoff` ran from a clean clone
+with build/ empty: the partition ended **SIGNOFF PASS**, and the top ended
+**SIGNOFF FAIL** on slack and ir, listed under "What is closed and what is
+open". The hand-off views of both levels (`make handoff`) are built from
+these databases, and `doc/integration.rst` tells the chip team what they
+hold.
 
 ## Targets and results
 
@@ -37,55 +35,54 @@ in `runs/` and the commit that produced it.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| clk_core setup at SS | 1.000 ns, WNS >= 0 | partition +19.5 ps; top +16.6 ps; flat +16.6 ps | runs/12, runs/13, commit 65bae7a |
-| Hold at SS and FF | >= 0 | partition +7.0 ps (FF); top +2.4 ps (FF); flat -0.1 ps (FF, inside u_pair2, open) | runs/12, runs/13, 65bae7a |
-| clk_up | 800 MHz, port registers within 5% of the period | setup met; port skew within the limit; clock slew 94.1 ps at TT on 6 pins against 60 ps (open) | runs/13, 65bae7a |
-| Throughput | symbol_cycles <= 4,160 | 4,119 | bench workload run of both sign-off runs, 65bae7a |
-| Table read latency | 3 cycles | 3 cycles on the RTL and on both routed netlists (16 of 16 reads at the top) | make latency-check, 65bae7a |
-| Swap latency | 3 cycles, symbol register to table select | 3 cycles on the RTL and on both routed netlists (8 of 8 selects) | make latency-check, 65bae7a |
-| Withdrawn 256x128 shape | in no netlist, DEF, view or floorplan script | none in 259 files; none in any hand-off view | make withdrawn-check, make handoff, 65bae7a |
+| clk_core setup at SS | 1.000 ns, WNS >= 0 | partition +3.9 ps; top +49.9 ps on clk_core, -22.2 ps on the output up_out[201] (clk_up, open) | runs/14, commit 25b5155 |
+| Hold at SS and FF | >= 0 | partition +3.8 ps (FF), +20.3 ps (SS); top -0.96 ps at FF on 3 dtu_data inputs (open), +11.5 ps at SS | runs/14, 25b5155 |
+| clk_up | 800 MHz, port registers within 5% of the period | port skew 40.1 ps against 62.5 ps; clock slew 59.5 ps at TT against 60 ps (a clk_core pin); output setup open, as above | runs/14, 25b5155 |
+| Throughput | symbol_cycles <= 4,160 | 4,119 | bench workload run of both sign-off runs, 25b5155 |
+| Table read latency | 3 cycles | 3 cycles on the RTL and on both routed netlists (16 of 16 reads at the top) | make latency-check, 25b5155 |
+| Swap latency | 3 cycles, symbol register to table select | 3 cycles on the RTL and on both routed netlists (8 of 8 selects) | make latency-check, 25b5155 |
+| Withdrawn 256x128 shape | in no netlist, DEF, view or floorplan script | none in 195 files; none in any hand-off view | make withdrawn-check, make handoff, 25b5155 |
 | Partition utilization | 54% at the floorplan | 53.5% at 108.54 um square | runs/03 |
-| Top channels | <= 12 um | 12.000 um | make check-channels, 65bae7a |
-| Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 84,922 um2 (347.5 x 244.4 um, 1.42:1) | runs/12, runs/13 |
-| SLVT share | <= 25% of cells | partition 3.1%, top 0.0% | make check-slvt, 65bae7a |
-| Port-register skew | within 5% of the period | partition 16.3 ps; top within the limit on both clocks, largest 51.5 ps | runs/12, runs/13 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.83% (VDD); top 1.48% (10.3 mV) | runs/12, runs/13 |
-| DRC, LVS | clean | partition: both pass; top: both pass (DRC on 175 of 875 windows) | runs/12, runs/13 |
-| Slew at FF | Liberty's 320 ps | partition 326.8 ps on 27 pins (open); top within the limit | runs/12, runs/13 |
-| Scan | full scan, chains flushed | partition: both chains pass; top: all twelve chains pass; each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check, 65bae7a |
-| Four-state reset | no control output unknown | passes at both levels | make check-fourstate, 65bae7a |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2% | runs/12, runs/13 |
-| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30, 19 of 20; top 30 of 30, 17 of 20 | runs/12, runs/13 |
+| Top channels | <= 12 um | 12.000 um | make check-channels, 25b5155 |
+| Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 84,922 um2 (347.5 x 244.4 um, 1.42:1) | runs/14 (goals pass at both levels) |
+| SLVT share | <= 25% of cells | partition 3.02%, top 0.00% | make check-slvt, 25b5155 |
+| Port-register skew | within 5% of the period | partition 13.8 ps; top 33.1 ps (clk_core) and 40.1 ps (clk_up) | runs/14 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.50% (VDD); top 3.20% (VDD) and 2.52% (VSS) with the partitions' current (open) | runs/14 |
+| DRC, LVS | clean | both pass at both levels | runs/14 |
+| Slew | Liberty's 320 ps | partition within the limit at every corner; top 286.4 ps worst (SS) | runs/14 |
+| Scan | full scan, chains flushed | partition: both chains pass; top: all twelve chains pass; each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check, 25b5155 |
+| Four-state reset | no control output unknown | passes at both levels | make check-fourstate, 25b5155 |
+| Flat timing | setup and hold in func and shift at SS and FF | setup -22.2 ps at SS and hold -1.0 ps at FF, both at the top (open); inside the partitions hold +3.56 ps | make check-flat-timing, 25b5155 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2% | runs/14 |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30, 19 of 20; top 30 of 30, 17 of 20 | runs/14 |
 
 ## What is closed and what is open
 
-Neither level is signed off. Both were built again from the
-frozen RTL with the flow of commit 65bae7a, and each had one full sign-off
-run, recorded in `runs/signoff.csv`:
+Neither level is signed off as a whole. The closing run (runs/14) rebuilt
+both levels from a clean clone of the frozen RTL with `make signoff`, and
+recorded both sign-off runs in `runs/signoff.csv`:
 
-* **line_pair: SIGNOFF OPEN**, 27 checks passed, among them slack
-  (+19.5 ps setup, +7.0 ps hold), clocks, ir (0.83% against 1.0%), drc,
-  lvs, gatesim, equiv, coverage and mutants. Open: slew at FF, 27 pins up to
-  326.8 ps against 320 ps, all loads of one high-fanout net of the
-  placement repair (runs/12).
-* **txenc: SIGNOFF OPEN**, 27 checks passed. Open: the clock slew
-  of one clk_up leaf at TT (94.1 ps against 60 ps on 6 of 4,135 pins), and
-  levels, which follows the partition's open item (runs/13).
-* **Flat timing** with both levels' SPEF meets setup at SS (+16.6 ps) and
-  hold in every mode and corner but one endpoint inside u_pair2 at FF
-  (-0.1 ps), where a block's hold reads 7 ps worse flat than alone.
+* **line_pair: SIGNOFF PASS**, 27 checks passed, among them slack
+  (+3.9 ps setup, +3.8 ps hold), electrical (the fanout limit at placement
+  repair closed the slew at FF), clocks, ir (0.50% against 1.0%), drc, lvs,
+  gatesim, equiv, coverage and mutants.
+* **txenc: SIGNOFF FAIL**, 26 checks passed, among them clocks (the clk_up
+  leaves that missed clock slew are split), electrical, drc, lvs, gatesim
+  and levels. Failed: slack, on the output up_out[201] (-22.2 ps at SS,
+  its register 230 um from its pin) and on three dtu_data inputs at FF
+  (-0.96 ps); and ir, 3.20% on VDD against the top's 2.0% share, the first
+  figure that counts the partitions' current (the 1.48% of the previous
+  run had them at 0 W).
+* **Flat timing** with both levels' SPEF: setup -22.2 ps at SS and hold -1.0 ps at FF, both at the top (open); inside the partitions hold +3.56 ps_STATUS
 
-Every open item stands in `signoff/pending` with its figure and cause.
-Closed since the first full pass (runs/08 to runs/11): the partition's setup miss (port registers now lie
-within 7.2 um of their pins, repair margins from the flow-to-sign-off
-gap), the partition's and the top's IR against the shares of the locked
-limits, the top's LEF mismatch, its output setup, its hold at the queue
-macros, its slew on the column's long nets, the clk_up port skew, the
-partition clock feeds (flat hold from -13.9 to -0.1 ps) and the stray
-scan ties. The ECO stage (`make line_pair-eco`) now gives a routed,
-DRC-clean partition. The project's own checks passed on the routed
-netlists: scan shift at both levels, four-state, SLVT, channels, floorplan
-checks, withdrawn shapes, both latencies and the hand-off views.
+Every open item stands in `signoff/pending` with its figure and cause. The
+next pass needs a new route of the top: a placement step for the stage-2
+pass-through registers far from their pins, an ECO stage at the top for
+the hold left after routing, and a denser top grid over the partitions.
+The partition's ECO stage drops every wire and routes again, which moved
+its setup by 13 ps and its hold by 8 ps in this run; a trial that keeps
+the clock nets' wires is in runs/14. The project's own checks on the
+routed netlists are listed in runs/14.
 
 **RTL freeze.** The RTL is frozen at commit 712b5da, which added the scan
 pipeline of the partition chains. A later change to `rtl/` needs a reason
@@ -129,8 +126,10 @@ package that the project uses was served by name, so none was replaced.
     make model               # Murphi models, outside CI
     bash .ci/run             # the CI run, which is the project's test command
 
-`make signoff` runs outside CI and takes about four hours at 8 threads.
-It has not run end to end from a clean checkout; its parts ran one by one in the runs of runs/12 and runs/13, whose detailed routes took 40 and 42 minutes at 8 threads. `bash .ci/run` takes about 12 minutes. It
+`make signoff` runs outside CI. From a clean clone at 4 and 8 threads it
+took about 2.5 hours to the partition's views (detailed routing 63 minutes,
+the ECO stage 73, while trials shared the machine), and about 1.5 hours
+more for the top and its sign-off (runs/14). `bash .ci/run` takes about 12 minutes. It
 installs what it needs, runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels side by side, the
 partition's flow through placement, `signoff run --early` on both levels,
