@@ -104,7 +104,9 @@ every clock net whose pins did not change is recorded below.
    SIGNOFF PASS line_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 lock is not applicable in the clone, which has no locked copy to compare
-with. The lock check passes in the working checkout.
+with. The lock check passes in the working checkout. A later ``signoff run
+--release`` on the same database ended ``SIGNOFF PASS line_pair: 28
+passed``, record among them.
 
 ========================== ============================= =========================
 Figure                     record 12                     this run

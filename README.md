@@ -23,7 +23,10 @@ those of commit 25b5155, whose closing run (runs/14) gives every figure
 below, and it is **not signed off**. `make signoff` ran from a clean clone
 with build/ empty: the partition ended **SIGNOFF PASS**, and the top ended
 **SIGNOFF FAIL** on slack and ir, listed under "What is closed and what is
-open". The hand-off views of both levels (`make handoff`) are built from
+open". `signoff run --release` on the partition's closing database
+passed all 28 checks that apply, record among them, with nothing open. The
+top's release run was not made, since its failed items would fail it. The
+hand-off views of both levels (`make handoff`) are built from
 these databases, and `doc/integration.rst` tells the chip team what they
 hold.
 
