@@ -76,14 +76,17 @@ recorded both sign-off runs in `runs/signoff.csv`:
   (-0.96 ps); and ir, 3.20% on VDD against the top's 2.0% share, the first
   figure that counts the partitions' current (the 1.48% of the previous
   run had them at 0 W).
-* **Flat timing** with both levels' SPEF: setup -22.2 ps at SS and hold -1.0 ps at FF, both at the top (open); inside the partitions hold +3.56 ps_STATUS
+* **Flat timing** with both levels' SPEF: setup -22.2 ps at SS and hold
+  -1.0 ps at FF, both on the top's own paths; inside the partitions hold
+  reads +3.56 ps flat.
 
 Every open item stands in `signoff/pending` with its figure and cause. The
 next pass needs a new route of the top: a placement step for the stage-2
 pass-through registers far from their pins, an ECO stage at the top for
-the hold left after routing, and a denser top grid over the partitions.
-The partition's ECO stage drops every wire and routes again, which moved
-its setup by 13 ps and its hold by 8 ps in this run; a trial that keeps
+the hold left after routing, and work on the IR drop over the partitions,
+whose cause is not settled. The partition's ECO stage drops every wire and
+routes again, which moved its setup by 13 ps and its hold by 10 ps in the
+flow's report in this run; a trial that keeps
 the clock nets' wires is in runs/14. The project's own checks on the
 routed netlists are listed in runs/14.
 
