@@ -252,8 +252,9 @@ setup, SS    +0.09 ps       -9.3 ps        9.4 ps     15 ps
 hold, FF     +3.3 ps        +3.3 ps        0          10 ps in a partition,
                                                       12 ps in its ECO stage
                                                       (for flat timing)
-hold, FF,    +5 ps          -3.1 ps        8.1 ps     12 ps
-top                         (runs/11)
+hold, FF,    +12 ps         -0.96 ps       13 ps      20 ps
+top          (repair at     (runs/14)
+             global route)
 slew, FF     at most 320 ps 325.4 ps       1.7%       10% under the limit
 slew, SS,    10.7% under    2.6% over      13.3%      20% under the limit
 top          (global route) (trial route)
@@ -264,8 +265,12 @@ than in the partition alone, so the partition keeps that much on top of the
 gap. The first estimate was 4 to 6 ps, and its ECO stage repaired hold to
 5 ps. In the closing run of commit 65bae7a one endpoint inside a partition
 read 7.1 ps worse flat (+7.0 ps alone, -0.1 ps flat), so the ECO stage now
-repairs hold to 12 ps, the 7.1 ps with 5 ps to spare. The top's hold margin
-is its own gap with 4 ps to spare.
+repairs hold to 12 ps, the 7.1 ps with 5 ps to spare. The top repairs hold
+for the last time at global route, so its gap runs from that repair to
+sign-off. In the closing run of record 14 the repair reached +12 ps, global
+route read +9.4 ps after legalization, the routed top +0.5 ps, and sign-off
+-0.96 ps at FF on three input ports. Its margin is that 13 ps gap with 7 ps
+to spare.
 
 The slew margin alone did not hold the high-fanout nets of the placement
 repair at FF. With no fanout limit, one BUFx10 drove 109 loads, read within

@@ -10,8 +10,13 @@
 # put it. Writes $REPORTS_DIR/port_registers.rpt with each register's
 # distance to its pin before and after.
 #
+# A port named in PORT_REGISTER_REACH (pairs of a glob and a distance in um)
+# keeps its register where the placer put it unless that lies farther from
+# the pin, and then moves it toward the pin to that distance.
+#
 # Reads: PORT_REGISTER_SKIP (glob list of port names to leave alone),
-# PORT_REGISTER_MAX_FLOPS (default 4), PORT_REGISTER_INSET_UM (default 1.0),
+# PORT_REGISTER_REACH, PORT_REGISTER_MAX_FLOPS (default 4),
+# PORT_REGISTER_INSET_UM (default 1.0),
 # and PORT_REGISTER_REPORT, which names a report to write instead of moving
 # anything, for the distances in a later database.
 
@@ -119,6 +124,7 @@ proc port_reg_place {{report_only 0}} {
   set max_flops [expr {[info exists ::env(PORT_REGISTER_MAX_FLOPS)] ? $::env(PORT_REGISTER_MAX_FLOPS) : 4}]
   set inset_um [expr {[info exists ::env(PORT_REGISTER_INSET_UM)] ? $::env(PORT_REGISTER_INSET_UM) : 1.0}]
   set inset [ord::microns_to_dbu $inset_um]
+  set reach_list [expr {[info exists ::env(PORT_REGISTER_REACH)] ? $::env(PORT_REGISTER_REACH) : {}}]
   set core [$block getCoreArea]
   set lines {}
   set moved 0
@@ -142,6 +148,12 @@ proc port_reg_place {{report_only 0}} {
     # the spot just inside the core beside the pin
     set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set reach -1
+    foreach {pattern reach_um} $reach_list {
+      if {[string match $pattern $name]} {
+        set reach [ord::microns_to_dbu $reach_um]
+      }
+    }
     foreach flop $flops {
       set key [$flop getName]
       if {[dict exists $placed $key]} {
@@ -152,8 +164,23 @@ proc port_reg_place {{report_only 0}} {
       set before [ord::dbu_to_microns [expr {abs($cx - $pin_x) + abs($cy - $pin_y)}]]
       set width [[$flop getMaster] getWidth]
       set height [[$flop getMaster] getHeight]
+      set distance [expr {abs($cx - $pin_x) + abs($cy - $pin_y)}]
+      if {$reach < 0} {
+        set target_x $x
+        set target_y $y
+      } elseif {$distance > $reach} {
+        # along the line to the pin, to the reach
+        set share [expr {double($reach) / $distance}]
+        set target_x [expr {round($pin_x + ($cx - $pin_x) * $share)}]
+        set target_y [expr {round($pin_y + ($cy - $pin_y) * $share)}]
+        set target_x [expr {min(max($target_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set target_y [expr {min(max($target_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+      } else {
+        set target_x $cx
+        set target_y $cy
+      }
       if {!$report_only} {
-        $flop setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+        $flop setLocation [expr {$target_x - $width / 2}] [expr {$target_y - $height / 2}]
         $flop setPlacementStatus PLACED
       }
       lassign [port_reg_center $flop] cx cy

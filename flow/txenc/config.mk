@@ -84,12 +84,14 @@ export POST_GLOBAL_PLACE_TCL = $(TXENC_DIR)global_place.tcl
 
 # port registers
 # global_place.tcl moves every port register beside its pin first
-# (flow/common/port_registers.tcl). The pass-through stages stay where the
-# placer puts them: moved to their pins, 512 registers filled the ends of
-# the 12 um horizontal channel, and global routing overflowed there for 30
-# minutes without converging. Their output budget was lost to the east
-# stage's late clock, which the per-stage roots now balance.
-export PORT_REGISTER_SKIP = clk_core clk_up rst_core_n scan_en test_mode up_in* up_out*
+# (flow/common/port_registers.tcl). The pass-through stages are not moved to
+# their pins: there, 512 registers filled the ends of the 12 um horizontal
+# channel, and global routing overflowed for 30 minutes without converging.
+# The output stage's registers are pulled to within 100 um of their pins
+# instead. Routed, those within 100 um kept at least 290 ps of output slack
+# at SS, and of the 13 beyond 150 um one missed by 22 ps.
+export PORT_REGISTER_SKIP = clk_core clk_up rst_core_n scan_en test_mode up_in*
+export PORT_REGISTER_REACH = up_out* 100
 
 # placement
 export POST_RESIZE_TCL = $(TXENC_DIR)resize.tcl
@@ -109,13 +111,15 @@ export CTS_BUF_DISTANCE = 60
 export POST_CTS_TCL = $(TXENC_DIR)post_cts.tcl
 # Repair margins, from the gap between the flow and sign-off (see
 # doc/plan.rst, Repair margins). Setup takes the partition's 15 ps. Hold
-# was repaired to +5 ps and sign-off read -3.1 ps at FF, so the margin is
-# that 8 ps gap and 4 ps more. Slew is repaired 20% under the limit: a
+# was repaired to +12 ps at global route and sign-off read -0.96 ps at FF
+# (record 14): 2.6 ps went in legalization, 8.9 ps in detailed routing and
+# 1.5 ps between the flow's extraction and sign-off's. The margin is that
+# 13 ps gap and 7 ps more. Slew is repaired 20% under the limit: a
 # trial route of the top read its worst slew 10.7% under the limit at
 # global route and 2.6% over it once routed (an INVx1 into 50 um of wire,
 # 328.3 ps against 320 ps at SS), a gap of 13.3%.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # final report

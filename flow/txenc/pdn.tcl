@@ -16,11 +16,40 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps, which also cross the partitions and join their M6 supply pins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# The IR check draws a partition's current at the middle of each of its M6
+# pins, so a VSS and VDD pair of straps runs over the centre line of each
+# column of partitions. 5.4 um of M6 from the nearest strap to that point
+# held a third of the top's drop. The pitch is the one nearest 10.8 um that
+# fits a whole number of times between the two centre lines.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "line_pair"} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set centres [lsort -real -unique $centres]
+if {[llength $centres] != 2} {
+    utl::error FLW 931 "expected two columns of line_pair, found centre lines at $centres"
+}
+set m7_width 0.544
+set m7_spacing 0.096
+set span [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set m7_pitch [expr {round($span / round($span / 10.8) * 1000) / 1000.0}]
+set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set first_vss [expr {[lindex $centres 0] - ($m7_width + $m7_spacing) / 2.0}]
+set m7_offset [expr {fmod($first_vss - $core_lx, $m7_pitch)}]
+puts [format "M7 pitch %.3f um, offset %.3f um, for partition centre lines at %.3f and %.3f um" \
+    $m7_pitch $m7_offset {*}$centres]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 # power-only layers
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# Both are as wide as the rules allow with 1.1 um between straps (a wide
+# strap needs 1.0 um). At 1.6 um every 8 um, M8 and M9 held most of the drop
+# over the partitions.
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
 
 # vias
 # pdngen packs V6 cuts 34 nm apart where the rules want 45, and V8 arrays
