@@ -18,9 +18,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 straps, which also cross the partitions and join their M6 supply pins
 # The IR check draws a partition's current at the middle of each of its M6
 # pins, so a VSS and VDD pair of straps runs over the centre line of each
-# column of partitions. 5.4 um of M6 from the nearest strap to that point
-# held a third of the top's drop. The pitch is the one nearest 10.8 um that
-# fits a whole number of times between the two centre lines.
+# column of partitions. With the nearest VDD strap 3.7 um away, that stretch
+# of M6 held a third of the top's drop. The pitch is the one nearest 10.8 um
+# that fits a whole number of times between the two centre lines.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set centres {}
