@@ -48,9 +48,23 @@ signoff:
 	wait $$partition || status=1; \
 	cat build/signoff_line_pair.log; \
 	signoff run signoff/txenc.toml -j $(THREADS) --record || status=1; \
-	for target in line_pair-scan-check line_pair-scan-check-fault txenc-scan-check txenc-scan-check-fault \
-	    checks check-faults withdrawn-check line_pair-check txenc-check-floorplan line_pair-port-registers \
-	    drop-maps latency-check latency-check-fault handoff handoff-compare; do \
-	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	$(MAKE) -k -j 5 $(addprefix signoff-group-,$(SIGNOFF_GROUPS)) || status=1; \
+	exit $$status
+
+# The project's own checks after sign-off, in groups that run side by side.
+# Within a group the targets run in turn, since they share a build folder
+# or need the one before.
+SIGNOFF_GROUPS := scan checks floorplan latency handoff
+SIGNOFF_GROUP_scan := line_pair-scan-check line_pair-scan-check-fault txenc-scan-check txenc-scan-check-fault
+SIGNOFF_GROUP_checks := checks check-faults
+SIGNOFF_GROUP_floorplan := withdrawn-check line_pair-check txenc-check-floorplan line_pair-port-registers drop-maps
+SIGNOFF_GROUP_latency := latency-check latency-check-fault
+SIGNOFF_GROUP_handoff := handoff handoff-compare
+.PHONY: $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
+$(addprefix signoff-group-,$(SIGNOFF_GROUPS)): signoff-group-%:
+	status=0; \
+	for target in $(SIGNOFF_GROUP_$*); do \
+	  $(MAKE) -j 1 $$target > build/signoff_$*_$$target.log 2>&1 || { echo "make signoff: $$target failed"; status=1; }; \
+	  tail -n 5 build/signoff_$*_$$target.log; \
 	done; \
 	exit $$status
