@@ -333,8 +333,9 @@ Upstream bus
 A 256-bit upstream bus of a neighbouring block crosses txenc from west to
 east. up_in enters on the west edge in the horizontal channel, passes two
 clk_up register stages (``passthrough``), and leaves as up_out on the east
-edge, two clk_up edges later. The encoder never reads it. Stage 1 stands at
-the west end of the channel and stage 2 at its east end. Inside the block the
+edge, two clk_up edges later. The encoder never reads it. Both stages are
+spread along the channel, and each stage-2 register lies within 100 um of
+its east pin. Inside the block the
 bus runs on M4 and M6 in the channel, spreads over an M6 band of at least
 24 um over the queue column and jogs on M5 (:doc:`plan`, section
 Pass-through routing). The top's channels measured 12.000 um beside the

@@ -138,8 +138,13 @@ Pass-through routing
 
 up_in enters on the west edge at the horizontal channel and up_out leaves on
 the east edge. The 12 um of edge hold only 250 M4 pins, so the pins alternate
-between M4 and M6. Stage 1 sits at the west end of the channel and stage 2 at
-its east end. Over the queue macros only M6 runs horizontally, 187 tracks in
+between M4 and M6. The placer spreads both stages along the channel. A
+stage-2 register lies within 100 um of its east pin: placed farther, its
+output path lost the 600 ps budget (one register 230 um away missed by
+22 ps at SS in record 14, while every one within 100 um kept 290 ps), so
+the placement script pulls it toward its pin to that distance. Stage 1
+stays where the placer puts it, since the worst up_in path kept 195 ps in
+the same run. Over the queue macros only M6 runs horizontally, 187 tracks in
 12 um, so the bus spreads over a band of at least 24 um there, with its jogs
 on M5. The 116-um span over the column needs no repeaters.
 
@@ -295,9 +300,23 @@ Power
 The partition grid uses M1 rails and M5 and M6 straps, with its supply pins on
 M6. The M5 straps stand 2.7 um apart. At 5.4 um, the thin M1 and M2 rails
 between them dropped 0.67% at the read registers between the table macros,
-which is more than the partition's share. The top adds M7 straps that join the partitions' M6, and M8 and M9 as
-power-only layers, fed from bumps at most 50 um apart. The IR check models
-them as pad-sized source areas on the M9 straps.
+which is more than the partition's share. The top adds M7 straps that join
+the partitions' M6, and M8 and M9 as power-only layers, fed from bumps at
+most 50 um apart. The IR check models the bumps as pad-sized source areas
+on the M9 straps.
+
+The top's grid is set by the partitions, which draw four fifths of its
+current (4 x 51.5 mW of 253 mW). The IR check draws a hardened block's
+current at the middle of each of its supply pins, so each column of
+partitions has a VSS and VDD pair of M7 straps, 0.544 um wide and 0.096 um
+apart, over its centre line. The M7 pitch, 10.812 um, is the one nearest
+10.8 um that fits a whole number of times between the two centre lines.
+M8 and M9 carry 1.9 um straps every 6 um for each rail, as wide as the
+rules allow with the 1.0 um that a wide strap must keep from the next.
+With M7 every 10.8 um off the centre lines and 1.6 um straps every 8 um on
+M8 and M9, the closing run of record 14 read 3.20% at the partitions:
+the M6 between the nearest strap and the middle of each pin held about a
+third of it, and M8 and M9 most of the rest.
 
 The 3% static IR-drop limit per rail is shared, because the drops of the two
 levels add. At RTL freeze the shares were set on the drops measured then
