@@ -196,9 +196,11 @@ feeds of the earlier partitions are delayed to the latest one, and then the
 top's own tree is delayed to the partitions, one buffer at a time. Port
 registers of the free tree that lie more than 30 ps from the mean move to a
 nearer leaf or get a buffer of their own (``flow/txenc/port_skew.tcl``).
-The tree builder fills the clk_up leaves by count, and the pass-through
-registers trail along the channel between the two stages, so a leaf could
-reach a register 99 um from its driver. Registers more than 25 um from
+The tree builder fills its leaves by count, and the pass-through
+registers trail along the channel between the two stages, so a clk_up leaf
+could reach a register 99 um from its driver, and a clk_core leaf beside
+the queue column reached a merger register 105 um away. On both clocks,
+registers more than 25 um from
 their leaf's driver therefore move onto a BUFx4f of their own, placed among
 them and fed from the net above the leaf (``flow/txenc/split_leaves.tcl``),
 before the stages are balanced.
@@ -261,8 +263,9 @@ hold, FF,    +12 ps         -0.96 ps       13 ps      20 ps
 top          (repair at     (runs/14)
              global route)
 slew, FF     at most 320 ps 325.4 ps       1.7%       10% under the limit
-slew, SS,    10.7% under    2.6% over      13.3%      20% under the limit
-top          (global route) (trial route)
+slew, SS,    26.4% under    3.2% over      29.8%      40% under the limit
+top          (global route) (runs/15,
+                            first top)
 ============ ============== ============== ========== ==========================
 
 Hold inside a partition reads worse in flat timing across the hierarchy

@@ -114,13 +114,14 @@ export POST_CTS_TCL = $(TXENC_DIR)post_cts.tcl
 # was repaired to +12 ps at global route and sign-off read -0.96 ps at FF
 # (record 14): 2.6 ps went in legalization, 8.9 ps in detailed routing and
 # 1.5 ps between the flow's extraction and sign-off's. The margin is that
-# 13 ps gap and 7 ps more. Slew is repaired 20% under the limit: a
-# trial route of the top read its worst slew 10.7% under the limit at
-# global route and 2.6% over it once routed (an INVx1 into 50 um of wire,
-# 328.3 ps against 320 ps at SS), a gap of 13.3%.
+# 13 ps gap and 7 ps more. Slew is repaired 40% under the limit. The
+# long nets of the horizontal channel read up to 1.49 times their global
+# route slew once routed (record 15: an INVx1 into 73 um of wire, 235 ps
+# at global route and 330 ps routed at SS), so global route must hold them
+# 33% under the 320 ps limit, and the margin keeps 7% more.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 40
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

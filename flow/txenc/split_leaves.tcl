@@ -1,19 +1,21 @@
-# txenc clk_up leaves split by distance
+# txenc clock leaves split by distance
 
-# Hang the registers that lie more than 25 um from their clk_up leaf's
-# driver on a buffer of their own, placed among them and fed from the net
-# above the leaf. The tree builder fills its leaves by count, not by
-# distance, and the pass-through registers between the stages trail off
-# along the channel, so one west leaf reached a register 99 um away and
-# six of its pins read 94 ps of clock slew at TT against the 60 ps limit.
+# Hang the registers that lie more than 25 um from their leaf's driver on a
+# buffer of their own, placed among them and fed from the net above the
+# leaf. The tree builder fills its leaves by count, not by distance. On
+# clk_up the pass-through registers trail off along the channel, so one
+# west leaf reached a register 99 um away and six of its pins read 94 ps of
+# clock slew at TT against the 60 ps limit. On clk_core one leaf beside the
+# queue column reached a merger register 105 um away (78.6 ps).
 global txenc_up_roots
 set split_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set reach [ord::microns_to_dbu 25]
 set split 0
 
-# Collect the leaves below each clk_up root
+# Collect the leaves below each clk_up root and below the clk_core port
 set leaves {}
 set queue [lmap root $txenc_up_roots {[$root findITerm Y] getNet}]
+lappend queue [[$block findBTerm clk_core] getNet]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set registers {}
@@ -92,4 +94,4 @@ foreach leaf $leaves {
         incr split
     }
 }
-puts "split_leaves: [llength $leaves] clk_up leaves, $split new buffers"
+puts "split_leaves: [llength $leaves] leaves, $split new buffers"
