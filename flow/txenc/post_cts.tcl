@@ -99,6 +99,11 @@ foreach entry $txenc_pair_clocks {
         set down [expr {$distance - $along}]
         lappend points [list [expr {$x + ($channel_x > $x ? $along : -$along)}] [expr {$y - $down}]]
     }
+    # End the feed beside the pin. The partition's clock branches part at
+    # its pin, so the wire into the pin counts twice in flat timing, once
+    # late and once early: with 118 um of it, a path inside u_pair2 read
+    # 6.6 ps worse flat than in the partition alone.
+    lappend points [list $channel_x [expr {int($pin_y) - [$feed_master getHeight] / 2}]]
     set driver [$buffer findITerm Y]
     set index 0
     foreach point $points {
