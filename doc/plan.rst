@@ -184,7 +184,11 @@ The top's flow builds this in steps around the tree builder. The
 partitions' and the queue macros' clock pins are taken off the net before
 the tree is built, because the builder balances such pins on a tree of
 their own. Afterwards each partition is fed from the clk_core pin through a
-buffer of its own and BUFx16f repeaters every 80 um. Each queue macro gets
+buffer of its own and BUFx16f repeaters every 80 um, the last beside the
+partition's pin. A partition's clock branches part at its pin, so flat
+timing derates a wire into the pin late on one branch and early on the
+other, and 118 um of it cost a path inside a partition 6.6 ps. Each queue
+macro gets
 a buffer on the net two levels above its registers' leaf, a tree level
 ahead of them, which pays for part of the macro's hold at its inputs. Each clock gate then moves
 up the tree by the depth of the branch behind it, to a net within 30 um
