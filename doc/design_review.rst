@@ -209,8 +209,9 @@ and the denser M5 straps of the partition.
 Coverage in the closing run
 ---------------------------
 
-The closing run is ``make signoff`` from a clean clone (run record *Closing
-run from a clean checkout*): the full sign-off run of each level, recorded
+The closing run is ``make signoff`` from a clean clone (run record *Top
+closure: grid over the partitions, output stage, margins, clock leaves*):
+the full sign-off run of each level, recorded
 in ``runs/signoff.csv``, and the project's own checks on the same
 databases. The bench runs named above are the ``bench`` item of both
 sign-off runs, which ran every one of them on the RTL, and ``gatesim`` ran
@@ -260,8 +261,7 @@ clone, on model files unchanged since the freeze.
    * - R10
      - ``ir`` of both levels with the shares of the locked limits, the top
        counting each partition's current from its own run
-     - fail: partition 0.50% against 1.0%, top 3.20% against 2.0% (open in
-       ``signoff/pending``)
+     - pass: partition 0.50% against 1.0%, top 1.49% against 2.0%
    * - S1
      - bench run stall_overrun, as R1, and the swap pipeline model
      - pass
@@ -282,9 +282,8 @@ clone, on model files unchanged since the freeze.
      - bench runs reset_leftover and swap_window, as R1
      - pass
    * - C1
-     - the top's ``slack`` (every scan port met in func and shift; the two
-       misses are up_out[201] and three dtu_data inputs) and
-       ``make txenc-scan-check`` on the routed netlists
+     - the top's ``slack`` (every scan port met in func and shift at SS
+       and FF) and ``make txenc-scan-check`` on the routed netlists
      - pass
    * - C2
      - ``make txenc-scan-check``, which flushes the pipeline registers

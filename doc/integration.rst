@@ -190,10 +190,9 @@ rst_core_n                        in   none      500 to the     500 to the
 
 In functional mode scan_en and test_mode are held low, but the scan ports
 keep their 500-ps budgets, because the specification's limits time every
-port in that mode. In the closing run all ports met their budgets except
-up_out[201], which missed setup by 22.2 ps at SS, and three dtu_data inputs,
-which missed hold by up to 0.96 ps at FF (run record *Closing run from a
-clean checkout*).
+port in that mode. In the closing run every port met its budget in both
+modes at SS and FF (run record *Top closure: grid over the
+partitions, output stage, margins, clock leaves*).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -310,14 +309,16 @@ specification does, and the top counts each partition with the current of
 its own run. The second route of the partition dropped 0.607% on VDD (run
 record *line_pair second route: denser M5 straps*), and the routed top
 dropped 1.30% on VSS and 1.26% on VDD (run record *txenc route and first full
-sign-off run*), with the partitions' current left out. In the closing run,
-the first in which the top's check counted each partition at its own run's
+sign-off run*), with the partitions' current left out. In the closing run
+of release 1.0, the first in which the top's check counted each partition at its own run's
 51.5 mW, the partition dropped 0.50% on VDD and the top 3.20% on VDD and
-2.52% on VSS (run record *Closing run from a clean checkout*). The top's
-drop lies over the partitions and exceeds its 2.0% share, and with the
-partition's share the specification's 3% too. It stays open in
-``signoff/pending``, and the chip's budget above the bumps is not affected
-by it.
+2.52% on VSS (run record *Closing run from a clean checkout*), most of it
+over the partitions. With a pair of M7 straps over each column of
+partitions and wider M8 and M9 straps, the top dropped 1.36% on VDD and
+1.49% on VSS in the closing run of release 1.1 (run record *Top closure: grid over the
+partitions, output stage, margins, clock leaves*). With the partition's own
+0.50% (VDD) and 0.30% (VSS) added, the two levels take 1.86% and 1.79% of
+the specification's 3%.
 
 Note that the power runs at TT in the workload put more into the macros
 than the check assumes. The eight table macros of a partition drew 46.6 mW
@@ -431,25 +432,8 @@ from that view with a 10% derate.
 Status
 ------
 
-The partition is signed off: its run in the closing run ended SIGNOFF
-PASS. The top is not, so the views of txenc come from a routed database
-that is not signed off. Both levels were built with ``make signoff`` from a
-clean clone (commit 25b5155) and recorded in ``runs/signoff.csv``. These
-items stay open, each listed with its figure in ``signoff/pending``:
-
-========== ====================================================== ===============
-Level      Open item                                              Run record
-========== ====================================================== ===============
-txenc      setup at SS on up_out[201], -22.2 ps; its register     *Closing run
-           lies 230 um from its pin                               from a clean
-                                                                  checkout*
-txenc      hold at FF on three dtu_data inputs, -0.96 ps          *Closing run
-                                                                  from a clean
-                                                                  checkout*
-txenc      static IR drop 3.20% (VDD) and 2.52% (VSS) against     *Closing run
-           the top's 2.0% share                                   from a clean
-                                                                  checkout*
-flat       setup -22.2 ps at SS (up_out[201]) and hold -1.0 ps    *Closing run
-           at FF (two scan inputs of u_queue), both the top's     from a clean
-                                                                  checkout*
-========== ====================================================== ===============
+Both levels are signed off: in the closing run each ended SIGNOFF PASS,
+built with ``make signoff`` from a clean clone (commit 7df794a) and
+recorded in ``runs/signoff.csv`` (run record *Top closure: grid over the
+partitions, output stage, margins, clock leaves*). The views of both levels
+come from those databases, and ``signoff/pending`` holds no row.

@@ -230,9 +230,9 @@ partition registers against the top -20 to -14 ps  +25 to +40 ps
 clk_up groups, mean latency         387 to 390 ps  217 to 220 ps
 =================================== ============== ==============
 
-Sign-off of the routed top in the closing run measured a mean clock
-arrival of 453 ps at SS and 274 ps at FF at its registers, and 77 ps of
-skew at SS.
+Sign-off of the routed top in the closing run of record 15 measured a mean
+clock arrival of 472 ps at SS and 282 ps at FF at its registers, and 52 ps
+of skew at SS.
 
 Reset
 -----

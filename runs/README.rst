@@ -250,3 +250,43 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 3,065.4, top logic only
      - 14
+   * - first top of record 15, c1aea7d
+     - txenc
+     - final (GDS), full sign-off without --record, SIGNOFF FAIL
+     - +24.3 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,286.3; slew 330 ps on a channel net, clock slew 78.6 ps
+     - 15
+   * - trial fd, 7df794a
+     - txenc
+     - final (GDS), full sign-off without --record, 28 passed, record failed
+     - +30.9 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,391.8
+     - 15
+   * - closing run, ee47bc1
+     - line_pair
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +3.9 (sign-off)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,715.6
+     - 15
+   * - closing run, top, 7df794a
+     - txenc
+     - final (GDS), full sign-off, SIGNOFF PASS
+     - +30.9 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,391.8
+     - 15
