@@ -244,5 +244,8 @@ What this run does not show
   while a partition draws its current along the whole pin, so the top's
   real drop over the partitions is likely lower than 1.36%. No check here
   models the partition's current spread over its pins.
-- The top's release run (``signoff run --release``) is reported below only
-  if it ended before this record was written.
+
+A later ``signoff run signoff/txenc.toml --release`` on the same database,
+in the clone, ended ``SIGNOFF PASS txenc: 29 passed``, record among them.
+The partition's release run of record 14 was made on a database that this
+run rebuilt to the same figures.

@@ -22,7 +22,10 @@ Release 1.1 is the commit that carries this section. Its design files are
 those of commit 7df794a, and its closing run (runs/15) gives every figure
 below. `make signoff` ran from a clean clone with build/ empty, and both
 levels ended **SIGNOFF PASS**, each recorded in `runs/signoff.csv`.
-Release 1.0 (runs/14) signed off the partition only. The hand-off views of
+`signoff run --release` on the top's closing database passed all 29
+checks that apply, record among them, with nothing open, as the
+partition's had in runs/14. Release 1.0 (runs/14) signed off the
+partition only. The hand-off views of
 both levels (`make handoff`) are built from the closing databases, and
 `doc/integration.rst` tells the chip team what they hold.
 
