@@ -236,6 +236,11 @@ same session and passed. ``signoff/pending`` holds no row.
 The top's routed database met every check, so ``make signoff`` runs no ECO
 stage at the top, and ``make txenc-eco`` was not run.
 
+A later ``signoff run signoff/txenc.toml --release`` on the same database,
+in the clone, ended ``SIGNOFF PASS txenc: 29 passed``, record among them.
+The partition's release run of record 14 was made on a database that this
+run rebuilt to the same figures.
+
 What this run does not show
 ---------------------------
 
@@ -244,8 +249,3 @@ What this run does not show
   while a partition draws its current along the whole pin, so the top's
   real drop over the partitions is likely lower than 1.36%. No check here
   models the partition's current spread over its pins.
-
-A later ``signoff run signoff/txenc.toml --release`` on the same database,
-in the clone, ended ``SIGNOFF PASS txenc: 29 passed``, record among them.
-The partition's release run of record 14 was made on a database that this
-run rebuilt to the same figures.
