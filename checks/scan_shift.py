@@ -228,8 +228,9 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--pair-netlist", help="the partition's final netlist, for txenc")
     parser.add_argument("--pair-chains", help="the partition's chain listing, for txenc")
-    parser.add_argument("--keep", default=r"^u_reset\.u_sync\.clear_stage",
-                        help="flops that may stay out of the chains: the reset synchronizer's clearing stages")
+    parser.add_argument("--keep", default=r"^(u_reset\.u_sync\.clear_stage|spare_)",
+                        help="flops that may stay out of the chains: the reset synchronizer's clearing stages "
+                             "and the spare flops")
     parser.add_argument("--out")
     args = parser.parse_args()
     results = RESULTS[args.level]
@@ -242,9 +243,9 @@ def main():
     chains = read_chains(listing)
     ports, instances = read_netlist(netlist, args.level)
     scan, plain = flop_names(instances)
-    kept = {name for name in plain if re.search(args.keep, name)}
+    kept = {name for name in scan | plain if re.search(args.keep, name)}
     say(f"{netlist}: {len(instances)} instances, {len(scan)} scan flops, {len(plain)} other flops, "
-        f"{len(kept)} of them left out as synchronizer stages")
+        f"{len(kept)} of them left out as synchronizer stages or spares")
     listed = [member for _, _, members in chains for member in members if isinstance(member, str)]
     unlisted = sorted((scan | plain) - kept - set(listed))
     unknown = sorted(set(listed) - scan - (plain - kept))

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  if {[string match SDF* [$master getName]]} {
+  if {[string match SDF* [$master getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
   if {![$inst isPlaced]} {
