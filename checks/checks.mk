@@ -9,7 +9,7 @@ CHECK_STAGES := 6_final 5_route 4_cts 3_place
 # reports as missing: $(call latest_odb,LEVEL)
 latest_odb = $(or $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/results/asap7/$(1)/$(CHECK_VARIANT_$(1))/$(stage).odb))),build/$(1)/results/asap7/$(1)/base/3_place.odb)
 CHECK_VARIANT_line_pair := eco
-CHECK_VARIANT_txenc := base
+CHECK_VARIANT_txenc := eco
 
 # Run a check on a bad input. Exit 1 is the check's own FAIL, and exit 2
 # means that it could not run, which proves nothing.
@@ -21,6 +21,7 @@ expect_fail = mkdir -p $(CHECKS_OUT)/faults; status=0; $(2) > $(CHECKS_OUT)/faul
 
 .PHONY: checks check-fourstate check-slvt check-channels check-flat-timing check-flat-timing-no-parasitics
 .PHONY: check-faults check-fault-fourstate check-fault-slvt check-fault-channels check-fault-flat-timing
+.PHONY: check-fault-flat-timing-unclocked
 
 checks: check-fourstate check-slvt check-channels check-flat-timing
 
@@ -42,7 +43,8 @@ check-flat-timing-no-parasitics:
 	$(PYTHON_EXE) checks/flat_timing.py --no-parasitics --jobs $(CHECKS_JOBS) --out $(CHECKS_OUT)/flat_timing
 
 # each check on its bad input
-check-faults: check-fault-fourstate check-fault-slvt check-fault-channels check-fault-flat-timing
+check-faults: check-fault-fourstate check-fault-slvt check-fault-channels check-fault-flat-timing \
+  check-fault-flat-timing-unclocked
 
 # Remove the reset of the swap controller's count-valid flop in a copy of the RTL.
 check-fault-fourstate:
@@ -65,3 +67,10 @@ check-fault-flat-timing:
 	@$(call expect_fail,flat_timing,$(PYTHON_EXE) checks/flat_timing.py --no-parasitics --mode func \
 	  --sdc tests/cases/flat_timing/short_period.sdc --jobs $(CHECKS_JOBS) --out $(CHECKS_OUT)/faults/flat_timing)
 	grep -q "FAIL: negative slack: setup func SS" $(CHECKS_OUT)/faults/flat_timing.log
+
+# Stop every clock gate in shift mode, so that the registers behind the
+# gates have no clock. It reads the routed levels with their SPEF.
+check-fault-flat-timing-unclocked:
+	@$(call expect_fail,flat_timing_unclocked,$(PYTHON_EXE) checks/flat_timing.py --mode shift \
+	  --sdc tests/cases/flat_timing/gates_stopped.sdc --jobs $(CHECKS_JOBS) --out $(CHECKS_OUT)/faults/flat_timing_unclocked)
+	grep -q "FAIL: unconstrained: shift SS" $(CHECKS_OUT)/faults/flat_timing_unclocked.log

@@ -17,6 +17,8 @@ STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 CHECKS = {"SS": ["setup", "hold"], "FF": ["hold"]}
 RESULT = re.compile(r"^flat_timing: RESULT (\w+) (\w+) (\w+) wns (\S+) tns (\S+)$")
+FINDING = re.compile(r"^Warning: There (?:are|is) (\d+) (.+?)\.$")
+UNTIMED = re.compile(r"unconstrained endpoint|unclocked register")
 NOT_FOUND = re.compile(r"module (\S+) not found")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 WRITE_NETLIST = "read_db {odb}\nwrite_verilog {netlist}\n"
@@ -31,7 +33,7 @@ def say(text):
 
 
 # the flow variant that holds each level's final database
-VARIANTS = {"line_pair": "eco", "txenc": "base"}
+VARIANTS = {"line_pair": "eco", "txenc": "eco"}
 
 
 # results folders given on the command line, by level
@@ -42,6 +44,31 @@ def results(level):
     if level in CHOSEN:
         return CHOSEN[level]
     return os.path.join(ROOT, "build", level, "results", "asap7", level, VARIANTS[level])
+
+
+def mend_clock_gates(corners, out):
+    """Copies of the sequential libraries in which a held-open clock gate passes both edges"""
+    # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at
+    # 1, since the condition of its falling-only arc is then true and
+    # disables the default arc, so the registers behind it stay unclocked
+    # in shift mode. The copies drop that condition, as the sign-off timer
+    # does, so the gated registers keep clk_core through the gate.
+    folder = os.path.join(out, "liberty")
+    os.makedirs(folder, exist_ok=True)
+    condition = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
+    for corner in corners:
+        for vt in ("LVT", "RVT", "SLVT"):
+            name = f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"
+            with open(os.path.join(NLDM, name)) as handle:
+                text = handle.read()
+            gates = len(re.findall(r"^\s*cell \(ICG", text, re.M))
+            text, count = condition.subn(r"\1", text)
+            if gates == 0 or count != gates:
+                raise CheckError(f"{name}: {count} clock gate arcs to mend in {gates} clock gates")
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+    say(f"clock gate arcs mended in {folder}")
+    return folder
 
 
 def level_netlist(level, out):
@@ -84,25 +111,33 @@ def run_session(mode, corner, sdc, environment, out):
 
     found = {}
     problems = []
+    untimed = []
     notes = []
     with open(log) as handle:
         lines = handle.read().splitlines()
-    for line in lines:
+    for number, line in enumerate(lines):
         match = RESULT.match(line)
         if match:
             found[match.group(3)] = (float(match.group(4)), float(match.group(5)))
+            continue
+        match = FINDING.match(line)
+        if match and UNTIMED.search(match.group(2)):
+            names = [name.strip() for name in lines[number + 1:number + 4] if name.startswith("  ")]
+            untimed.append(f"{match.group(1)} {match.group(2)} (first: {', '.join(names)})")
+        elif match:
+            notes.append(line[len("Warning: "):])
         elif line.startswith("flat_timing: FAIL"):
             problems.append(line)
-        elif line.startswith("Warning: There are"):
-            notes.append(line[len("Warning: "):])
         elif line.startswith("Error"):
             problems.append(line)
         else:
             match = NOT_FOUND.search(line)
             if match and not PHYSICAL_ONLY.match(match.group(1)):
                 problems.append(f"unlinked cell {match.group(1)}")
+    session = {"mode": mode, "corner": corner, "found": found, "problems": problems, "untimed": untimed,
+               "notes": notes, "log": log}
     if problems:
-        return mode, corner, found, problems, notes, log
+        return session
     if code != 0:
         problems.append(f"sta exit {code}")
     if "flat_timing: done" not in lines:
@@ -110,7 +145,36 @@ def run_session(mode, corner, sdc, environment, out):
     for check in CHECKS[corner]:
         if check not in found:
             problems.append(f"no {check} result")
-    return mode, corner, found, problems, notes, log
+    return session
+
+
+def session_environment(top, corners, out, no_parasitics=False):
+    """The settings of flat_timing.tcl for TOP, with the partition linked under every instance"""
+    top_netlist, top_stage = level_netlist(top, out)
+    say(f"{top}: {top_netlist} ({top_stage})")
+    environment = dict(os.environ, FLAT_TOP=top, FLAT_TOP_NETLIST=top_netlist, FLAT_NLDM=NLDM,
+                       FLAT_GATE_LIBS=mend_clock_gates(corners, out),
+                       FLAT_NO_PARASITICS="1" if no_parasitics else "0",
+                       FLAT_TOP_SPEF=os.path.join(results(top), "6_final.spef"))
+    macros = ["fakeram_256x64"]
+    if top == "txenc":
+        block_netlist, block_stage = level_netlist("line_pair", out)
+        say(f"line_pair: {block_netlist} ({block_stage}), linked under {' '.join(INSTANCES)}")
+        environment.update(FLAT_BLOCK="line_pair", FLAT_BLOCK_NETLIST=block_netlist,
+                           FLAT_BLOCK_INSTANCES=" ".join(INSTANCES),
+                           FLAT_BLOCK_SPEF=os.path.join(results("line_pair"), "6_final.spef"))
+        macros.append("fakeram7_2048x39")
+    environment["FLAT_MACRO_LIBS"] = " ".join(os.path.join(KIT_LIB, f"{name}.lib") for name in macros)
+
+    # parasitics of every level, unless the caller waives them
+    spefs = [environment["FLAT_TOP_SPEF"]] + ([environment["FLAT_BLOCK_SPEF"]] if top == "txenc" else [])
+    missing = [path for path in spefs if not os.path.isfile(path)]
+    if missing and not no_parasitics:
+        raise CheckError(f"no SPEF {' '.join(missing)}; --no-parasitics times without parasitics")
+    if no_parasitics:
+        environment.update(FLAT_TOP_SPEF="none", FLAT_BLOCK_SPEF="none")
+        say("note: --no-parasitics, so no SPEF is read")
+    return environment
 
 
 def main():
@@ -129,36 +193,15 @@ def main():
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
+    sessions = [(mode, corner) for mode, corner in SESSIONS if mode in (args.mode or ["func", "shift"])]
     try:
-        top_netlist, top_stage = level_netlist(args.top, out)
-        say(f"{args.top}: {top_netlist} ({top_stage})")
-        environment = dict(os.environ, FLAT_TOP=args.top, FLAT_TOP_NETLIST=top_netlist, FLAT_NLDM=NLDM,
-                           FLAT_NO_PARASITICS="1" if args.no_parasitics else "0",
-                           FLAT_TOP_SPEF=os.path.join(results(args.top), "6_final.spef"))
-        macros = ["fakeram_256x64"]
-        if args.top == "txenc":
-            block_netlist, block_stage = level_netlist("line_pair", out)
-            say(f"line_pair: {block_netlist} ({block_stage}), linked under {' '.join(INSTANCES)}")
-            environment.update(FLAT_BLOCK="line_pair", FLAT_BLOCK_NETLIST=block_netlist,
-                               FLAT_BLOCK_INSTANCES=" ".join(INSTANCES),
-                               FLAT_BLOCK_SPEF=os.path.join(results("line_pair"), "6_final.spef"))
-            macros.append("fakeram7_2048x39")
-        environment["FLAT_MACRO_LIBS"] = " ".join(os.path.join(KIT_LIB, f"{name}.lib") for name in macros)
-
-        # parasitics of every level, unless the caller waives them
-        spefs = [environment["FLAT_TOP_SPEF"]] + ([environment["FLAT_BLOCK_SPEF"]] if args.top == "txenc" else [])
-        missing = [path for path in spefs if not os.path.isfile(path)]
-        if missing and not args.no_parasitics:
-            raise CheckError(f"no SPEF {' '.join(missing)}; --no-parasitics times without parasitics")
-        if args.no_parasitics:
-            environment.update(FLAT_TOP_SPEF="none", FLAT_BLOCK_SPEF="none")
-            say("note: --no-parasitics, so no SPEF is read")
+        environment = session_environment(args.top, sorted({corner for _, corner in sessions}), out,
+                                          args.no_parasitics)
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         say(f"FAIL: could not run: {error}")
         sys.exit(2)
 
     # one sta session for each mode and corner
-    sessions = [(mode, corner) for mode, corner in SESSIONS if mode in (args.mode or ["func", "shift"])]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = []
         for mode, corner in sessions:
@@ -168,25 +211,29 @@ def main():
         outcomes = [future.result() for future in futures]
 
     negative = []
+    untimed = []
     problems = []
     say(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS ps':>9} {'TNS ps':>11}")
-    for mode, corner, found, session_problems, notes, log in outcomes:
-        for check, (wns, tns) in sorted(found.items()):
+    for session in outcomes:
+        mode, corner, log = session["mode"], session["corner"], session["log"]
+        for check, (wns, tns) in sorted(session["found"].items()):
             say(f"{mode:<6} {corner:<6} {check:<6} {wns:9.1f} {tns:11.1f}")
             if wns < 0:
                 negative.append(f"{check} {mode} {corner} {wns:.1f} ps")
-        for note in notes:
+        for note in session["notes"]:
             say(f"note: {mode} {corner}: {note}")
-        for problem in session_problems:
-            problems.append(f"{mode} {corner}: {problem} (see {log})")
+        untimed += [f"{mode} {corner}: {finding} (see {log})" for finding in session["untimed"]]
+        problems += [f"{mode} {corner}: {problem} (see {log})" for problem in session["problems"]]
 
     if args.no_parasitics:
         say("note: judged without parasitics and with ideal clocks, so these are not sign-off figures")
     if negative:
         say(f"FAIL: negative slack: {', '.join(negative)}")
+    for finding in untimed:
+        say(f"FAIL: unconstrained: {finding}")
     for problem in problems:
         say(f"FAIL: could not run: {problem}")
-    if negative:
+    if negative or untimed:
         sys.exit(1)
     if problems:
         sys.exit(2)

@@ -35,6 +35,7 @@ set block_spef [setting FLAT_BLOCK_SPEF none]
 set no_parasitics [setting FLAT_NO_PARASITICS 0]
 set macro_libs [setting FLAT_MACRO_LIBS]
 set nldm [setting FLAT_NLDM]
+set gate_libs [setting FLAT_GATE_LIBS]
 puts "flat_timing: $top, mode $mode, corner $corner"
 
 # liberty
@@ -43,11 +44,13 @@ if {$corner ni {SS FF}} {
 }
 set libs {}
 foreach vt {LVT RVT SLVT} {
-    # Take the releases that the platform's corner lists name.
+    # Take the releases that the platform's corner lists name, and the
+    # sequential cells from the copies with the clock gate arc mended.
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        set found [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
+        set folder [expr {$group eq "SEQ" ? $gate_libs : $nldm}]
+        set found [glob -nocomplain $folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
         if {[llength $found] != 1} {
-            fail_to_run "expected one $group $vt $corner library in $nldm, found [llength $found]"
+            fail_to_run "expected one $group $vt $corner library in $folder, found [llength $found]"
         }
         lappend libs {*}$found
     }
@@ -108,7 +111,11 @@ if {$parasitics} {
             }
         }
     }
-    puts "flat_timing: parasitics read for the top and [llength $instances] partition copies"
+    if {$block ne "none"} {
+        puts "flat_timing: parasitics read for the top and [llength $instances] partition copies"
+    } else {
+        puts "flat_timing: parasitics read for $top"
+    }
 
     # A routed design has its trees, so the SDC propagates the clocks.
     set ::clock_tree_built 1
@@ -138,8 +145,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 
 # slack
 set sides {min}
-# Time setup at FF as well on request, as the comparison of the partition's views asks.
-if {$corner eq "SS" || [setting FLAT_FAST_SETUP 0]} {
+if {$corner eq "SS"} {
     set sides {max min}
 }
 foreach side $sides {
@@ -150,5 +156,71 @@ foreach side $sides {
     report_checks -path_delay $side -digits 1
     puts [format "flat_timing: RESULT %s %s %s wns %.1f tns %.1f" $mode $corner $check \
         [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+}
+
+# Leaf pins that carry a crossing through a partition pin: the partition's
+# own loads for an input, the loads outside it for an output. A view's pin
+# is a leaf and carries its crossings itself.
+proc crossing_loads {pin instance} {
+    if {![$pin is_hierarchical]} {
+        return [list $pin]
+    }
+    set inward [expr {[get_property $pin direction] eq "input"}]
+    set loads {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        set inside [string match $instance/* [get_full_name $other]]
+        if {[$other is_leaf] && [get_property $other direction] eq "input" && $inside == $inward} {
+            lappend loads $other
+        } elseif {!$inward && [$other is_top_level_port] && [get_property $other direction] eq "output"} {
+            lappend loads $other
+        }
+    }
+    $connected finish
+    return $loads
+}
+
+proc worst_slack {pins side} {
+    set worst INF
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# worst slack at every partition pin, on request
+set pin_report [setting FLAT_PIN_REPORT none]
+if {$pin_report ne "none"} {
+    set handle [open $pin_report w]
+    set count 0
+    foreach instance [setting FLAT_PIN_INSTANCES] {
+        foreach pin [get_pins -quiet $instance/*] {
+            set name [get_full_name $pin]
+            if {![$pin is_hierarchical] && [$pin net] eq "NULL"} {
+                puts $handle "$name unconnected"
+                continue
+            }
+            set loads [crossing_loads $pin $instance]
+            if {![llength $loads]} {
+                puts $handle "$name no_load"
+                continue
+            }
+            set first [lindex $loads 0]
+            set value [expr {[$first is_top_level_port] ? "X" : [sta::pin_sim_logic_value $first]}]
+            set clock [expr {[llength [get_property $first clocks]] > 0}]
+            set line [list $name [get_property $pin direction] clock $clock value $value]
+            foreach side $sides {
+                lappend line [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack $loads $side]
+            }
+            puts $handle $line
+            incr count
+        }
+    }
+    close $handle
+    puts "flat_timing: wrote the worst slack of $count partition pins to $pin_report"
 }
 puts "flat_timing: done"

@@ -37,6 +37,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # write_timing_model would count it into every arc.
 if {![info exists ::env(LINE_PAIR_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+  # Write the setup checks at the slowest edge that the top may deliver to
+  # a data pin, and the hold checks at a sharp one. A view holds one figure
+  # for each check, and the delay from the pin to its register grows with
+  # the edge (an HB4xp67 behind dtu_data[23] took 107 ps at a sharp edge
+  # and 158 ps at the top's 190 ps). The view states the edge as each data
+  # pin's max_transition (flow/common/view_edges.tcl).
+  set ::line_pair_view_edge 80
+  set_input_transition -max $::line_pair_view_edge [all_inputs -no_clocks]
+  set_input_transition -min 0 [all_inputs -no_clocks]
 }
 set_load 10 [all_outputs]
 

@@ -10,12 +10,13 @@ HANDOFF_MODES := func shift
 # SPEF, so its hand-off fails the view check and serves only as a trial.
 HANDOFF_SOURCE ?= 6_final
 HANDOFF_LINE_PAIR_RESULTS ?= $(LINE_PAIR_ECO)
-HANDOFF_TXENC_RESULTS ?= $(TXENC_RESULTS)
+HANDOFF_TXENC_RESULTS ?= $(TXENC_ECO)
 
 # The top's views are written against the partition's own hand-off views.
 HANDOFF_PAIR_VIEWS ?= $(HANDOFF_DIR)/line_pair
 
 .PHONY: handoff handoff-line_pair handoff-txenc handoff-check-line_pair handoff-check-txenc handoff-compare
+.PHONY: handoff-compare-fault
 
 handoff:
 	$(MAKE) --no-print-directory handoff-line_pair
@@ -95,8 +96,20 @@ handoff-txenc:
 handoff-check-txenc:
 	$(call handoff_check,txenc,M1:M7,M9,M9)
 
-# Time the top at SS and FF with the partition's Liberty views, and flat
-# with its netlist and SPEF, through the project's flat timing check.
+# Compare every crossing of the partition pins, timed at SS and FF with the
+# partition's Liberty views and flat with its netlist and SPEF.
+HANDOFF_COMPARE = $(PYTHON_EXE) flow/handoff/compare_views.py --pair-results $(HANDOFF_LINE_PAIR_RESULTS) \
+  --top-results $(HANDOFF_TXENC_RESULTS) --jobs $(HANDOFF_THREADS)
+
 handoff-compare:
-	$(PYTHON_EXE) flow/handoff/compare_views.py --pair-views $(HANDOFF_PAIR_VIEWS) \
-	  --pair-results $(HANDOFF_LINE_PAIR_RESULTS) --out $(HANDOFF_DIR)/compare
+	$(HANDOFF_COMPARE) --pair-views $(HANDOFF_PAIR_VIEWS) --out $(HANDOFF_DIR)/compare
+
+# Compare again with one arc of the slow view made faster.
+handoff-compare-fault:
+	rm -rf $(HANDOFF_DIR)/faults/compare_views
+	$(PYTHON_EXE) tests/cases/compare_views/faster_arc.py --views $(HANDOFF_PAIR_VIEWS) \
+	  --out $(HANDOFF_DIR)/faults/compare_views/views
+	@$(call expect_fail,compare_views,$(HANDOFF_COMPARE) --pair-views $(HANDOFF_DIR)/faults/compare_views/views \
+	  --out $(HANDOFF_DIR)/faults/compare_views/compare)
+	grep -q "^u_pair0/out_valid,output,SS,setup,.*,views better beyond tolerance" \
+	  $(HANDOFF_DIR)/faults/compare_views/compare/pins.csv

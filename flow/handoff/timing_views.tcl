@@ -78,4 +78,8 @@ if {[string first set_driving_cell $text] >= 0} {
 # write the model
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+if {[info exists ::line_pair_view_edge]} {
+  source [file join [file dirname [info script]] .. common view_edges.tcl]
+  view_edge_limit $views/${level}_$corner.lib $::line_pair_view_edge clk_core
+}
 puts "handoff: $level $corner: wrote $views/${level}_$corner.lib"

@@ -38,7 +38,7 @@ set_clock_latency -source 0 [all_clocks]
 # which the top balances its own tree against.
 set arrivals {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
   }
 }
@@ -56,6 +56,8 @@ close $handle
 puts "abstract: wrote $clock_file"
 
 write_timing_model -library_name line_pair_$corner -cell_name line_pair $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib
+source [file join [file dirname [info script]] .. common view_edges.tcl]
+view_edge_limit $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib $::line_pair_view_edge clk_core
 puts "abstract: wrote $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LINE_PAIR_VIEWS)/line_pair.lef
