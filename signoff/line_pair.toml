@@ -6,10 +6,15 @@ design = "designs/line_pair.json"
 # Mutants, gate simulation and the decks run long on this partition.
 patience = 3
 
+# The final results; the ECO's extraction points it at the routed
+# database with -D results=.
+[vars]
+results = "build/line_pair/results/asap7/line_pair/eco"
+
 [files]
 synth = "build/line_pair/results/asap7/line_pair/base/1_2_yosys.v"
-odb = "build/line_pair/results/asap7/line_pair/eco/6_final.odb"
-gds = "build/line_pair/results/asap7/line_pair/eco/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes
 [[mode]]

@@ -11,7 +11,7 @@ patience = 3
 [vars]
 pair_views = "build/line_pair/views"
 pair_results = "build/line_pair/results/asap7/line_pair/eco"
-top_results = "build/txenc/results/asap7/txenc/base"
+top_results = "build/txenc/results/asap7/txenc/eco"
 
 [files]
 synth = "build/txenc/results/asap7/txenc/base/1_2_yosys.v"

@@ -18,10 +18,12 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Read the final extraction once for each corner. With one read, the fast
-# corner's hold was off by a few ps.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+# Read sign-off's own extraction of the routed database, once for each
+# corner. With the flow's extraction the top's hold at FF read 1.5 ps better
+# than sign-off's (record 14), and with one read for both corners a few ps
+# off.
+foreach {corner extraction} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$extraction.spef
 }
 proc eco_report {stage} {
   puts "eco: $stage"
@@ -89,7 +91,12 @@ eco_report "after the slew repair and the threshold-voltage swaps"
 
 # Repair the rest of setup, then hold, with new and resized cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+# Free the HB delay cells for hold only, so that a short miss takes one
+# small cell.
+set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $delay_cells
 eco_report "after repair"
 
 # Lock the cells that kept their place and size

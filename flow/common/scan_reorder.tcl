@@ -1,13 +1,13 @@
-# txenc scan chain order by clock leaf
+# Scan chain order by clock leaf
 
-# Reorder chains 8 to 11 once the tree is built, so that neighbours in a
-# chain share a clock leaf wherever they can. Stitched by place alone, a
-# chain ran from leaf to leaf and between gated and free branches, and 1,300
-# scan inputs missed hold by up to 110 ps. Each chain keeps its flops and its
-# first flop, which stands by the scan_in pin. The leaves follow each other
-# from the south up, as the stitch swept them, and each leaf keeps the
-# stitch's order.
-source [file join [file dirname [info script]] .. common scan_chains.tcl]
+# Reorder the chains that ::scan_reorder_chains lists once the tree is
+# built, so that neighbours in a chain share a clock leaf wherever they can.
+# Stitched by place alone, a chain ran from leaf to leaf and between gated
+# and free branches, and at the top 1,300 scan inputs missed hold by up to
+# 110 ps. Each chain keeps its flops and its first flop, which stands by the
+# scan_in pin. The leaves follow each other in the order the stitch swept
+# them, and each leaf keeps the stitch's order.
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 set block [ord::get_db_block]
 set listing_path $::env(RESULTS_DIR)/scan_chains.txt
@@ -32,7 +32,7 @@ foreach line $lines {
 set new_lines {}
 dict for {chain entry} $chains {
   set members [dict get $entry members]
-  if {$chain < 8} {
+  if {$chain ni $::scan_reorder_chains} {
     lappend new_lines [dict get $entry header]
     foreach member $members {
       lappend new_lines "  $member"
@@ -61,7 +61,7 @@ dict for {chain entry} $chains {
   }
 
   # Order the leaves by the mean position of their flops in the chain, which
-  # keeps the sweep from the south up.
+  # keeps the stitch's sweep.
   set rank {}
   set index 0
   foreach flop [lrange $flops 1 end] {

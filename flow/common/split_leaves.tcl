@@ -1,21 +1,24 @@
-# txenc clock leaves split by distance
+# Clock leaves split by distance
 
 # Hang the registers that lie more than 25 um from their leaf's driver on a
 # buffer of their own, placed among them and fed from the net above the
-# leaf. The tree builder fills its leaves by count, not by distance. On
-# clk_up the pass-through registers trail off along the channel, so one
-# west leaf reached a register 99 um away and six of its pins read 94 ps of
-# clock slew at TT against the 60 ps limit. On clk_core one leaf beside the
-# queue column reached a merger register 105 um away (78.6 ps).
-global txenc_up_roots
+# leaf. The tree builder fills its leaves by count, not by distance. At the
+# top, on clk_up, the pass-through registers trail off along the channel,
+# so one west leaf reached a register 99 um away and six of its pins read
+# 94 ps of clock slew at TT against the 60 ps limit. On clk_core one leaf
+# beside the queue column reached a merger register 105 um away (78.6 ps).
+# In a partition a FIFO word's 32 registers spread over 50 um, and one leaf
+# of a word 45 um from its driver read 63 ps at TT. The leaves are found
+# below the nets of ::split_leaves_roots, and behind the clock gates too
+# where ::split_leaves_gates is 1.
+set block [ord::get_db_block]
 set split_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set reach [ord::microns_to_dbu 25]
 set split 0
 
-# Collect the leaves below each clk_up root and below the clk_core port
+# collect the leaves below the roots
 set leaves {}
-set queue [lmap root $txenc_up_roots {[$root findITerm Y] getNet}]
-lappend queue [[$block findBTerm clk_core] getNet]
+set queue $::split_leaves_roots
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set registers {}
@@ -27,6 +30,8 @@ while {[llength $queue]} {
             lappend registers $iterm
         } elseif {[regexp {^BUF} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
             lappend queue [[$inst findITerm Y] getNet]
+        } elseif {$::split_leaves_gates && [string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            lappend queue [[$inst findITerm GCLK] getNet]
         }
     }
     if {[llength $registers]} {
@@ -37,6 +42,8 @@ while {[llength $queue]} {
 foreach leaf $leaves {
     lassign $leaf net registers
     set driver [[$net getFirstOutput] getInst]
+    # A gate's own output has no net above it inside the gated branch.
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] driver_x driver_y
     set far {}
     foreach iterm $registers {

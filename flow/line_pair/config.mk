@@ -114,6 +114,15 @@ export POST_CTS_TCL = $(LINE_PAIR_DIR)/post_cts.tcl
 #   4 ps more.
 # - slew: sign-off read 325.4 ps at FF on pins the flow left at or under
 #   the 320 ps limit, 1.7% over; repair_design works to 10% under it.
+# - scan inputs (flow/common/hold_margins.tcl): at FF, from global route
+#   to the routed database of release 1.1, hold moved by at most 3.3 ps on
+#   99% of the links within one clock leaf (629 links, 8.7 ps at most) and
+#   by 25.7 ps on 99% of the links between leaves (569 links), whose two
+#   arrivals move apart. The margins are 4 ps and 26 ps. The ECO repairs
+#   what is left against sign-off's extraction.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
+export SCAN_LEAF_HOLD_SLACK_MARGIN = 4
+export SCAN_HOLD_SLACK_MARGIN = 26
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/hold_margins.tcl
 export SLEW_MARGIN = 10

@@ -20,7 +20,7 @@ LINE_PAIR_CONFIG_SDC := constraints/line_pair.func.sdc
 line_pair_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_THREADS),$(LINE_PAIR_FLOW_ARGS) $(1))
 
 .PHONY: line_pair-synth line_pair-floorplan line_pair-place line_pair-cts line_pair-grt line_pair-route line_pair-final
-.PHONY: line_pair-eco line_pair-port-registers
+.PHONY: line_pair-eco line_pair-port-registers line_pair-clock-report
 .PHONY: line_pair-abstract line_pair-check line_pair-early line_pair-utilization
 .PHONY: line_pair-check-placed line_pair-check-placed-fault
 .PHONY: line_pair-scan-check line_pair-scan-check-fault
@@ -50,22 +50,26 @@ line_pair-final: line_pair-route
 
 # Timing ECO on the routed partition, in flow variant eco, which is the
 # partition that the views, the checks, the top and sign-off read. It
-# swaps threshold voltages first, then repairs slew, setup and hold with
-# the flow's margins against the final extraction, routes again only the
-# nets whose pins changed and writes the final views and GDS there. Hold
-# is repaired to 12 ps, since the flow and sign-off read the same hold and
-# flat timing read one endpoint inside a partition 7.1 ps worse than the
-# partition alone (doc/plan.rst, Repair margins).
+# repairs slew, setup and hold against sign-off's own extraction of the
+# routed database, swapping threshold voltages first, routes again where
+# nets changed and writes the final views and GDS there. Hold is repaired
+# to 12 ps on every path, since the new routing moves hold by up to 7 ps
+# and flat timing read one endpoint inside a partition 7.1 ps worse than
+# the partition alone (doc/plan.rst, Repair margins).
 LINE_PAIR_ECO_VARIANT ?= eco
 LINE_PAIR_ECO := $(LINE_PAIR_WORK)/results/asap7/line_pair/$(LINE_PAIR_ECO_VARIANT)
+LINE_PAIR_ECO_PARASITICS := $(LINE_PAIR_WORK)/eco_parasitics
 line_pair_eco_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=$(LINE_PAIR_ECO_VARIANT) $(1))
 line_pair-eco: line_pair-final
 	mkdir -p $(LINE_PAIR_ECO)
+	signoff run signoff/line_pair.toml --only parasitics -D results=$(LINE_PAIR_RESULTS) \
+	  --out $(LINE_PAIR_ECO_PARASITICS) -j $(LINE_PAIR_THREADS)
 	cp $(LINE_PAIR_RESULTS)/6_final.sdc $(LINE_PAIR_ECO)/6_1_fill.sdc
 	cp $(LINE_PAIR_RESULTS)/6_final.sdc $(LINE_PAIR_ECO)/6_final.sdc
 	cp $(LINE_PAIR_RESULTS)/scan_chains.txt $(LINE_PAIR_ECO)/scan_chains.txt
 	$(call line_pair_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(abspath $(LINE_PAIR_RESULTS)) ECO_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC)) \
+	  ECO_PARASITICS=$(abspath $(LINE_PAIR_ECO_PARASITICS))/parasitics \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_MAX_FANOUT=32)
 	$(call line_pair_eco_orfs,do-6_report do-gds)
 
@@ -99,6 +103,18 @@ line_pair-abstract:
 	  else cp $$view $(LINE_PAIR_VIEWS)/$$name; echo "line_pair-abstract: $$name written"; fi; \
 	done
 
+# Clock slew, insertion and skew by branch class at SS, TT and FF, against
+# sign-off's extraction of the final partition
+LINE_PAIR_CLOCK_SIGNOFF ?= build/signoff/line_pair
+line_pair-clock-report:
+	set -o pipefail; for entry in slow:SS typ:TT fast:FF; do \
+	  $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),1,FLOW_VARIANT=$(LINE_PAIR_ECO_VARIANT) run CORNERS=$${entry%:*} \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$${entry%:*} \
+	    CLOCK_REPORT_ODB=$(abspath $(LINE_PAIR_ECO))/6_final.odb \
+	    CLOCK_REPORT_SPEF=$(abspath $(LINE_PAIR_CLOCK_SIGNOFF))/parasitics/$${entry#*:}.spef \
+	    CLOCK_REPORT_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC))) | grep -A 12 '^class ' || exit 1; \
+	done
+
 # Distance of each port register to its pin in the final partition
 line_pair-port-registers:
 	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),1,FLOW_VARIANT=eco run \
@@ -106,11 +122,13 @@ line_pair-port-registers:
 	  PORT_REGISTER_ODB=$(abspath $(LINE_PAIR_ECO))/6_final.odb \
 	  PORT_REGISTER_REPORT=$(abspath $(LINE_PAIR_WORK))/reports/asap7/line_pair/eco/port_registers_final.rpt)
 
-# picture of the final partition's GDS, for runs/
+# Placement of the final partition coloured by unit, with its macros and
+# pins, about 900 pixels across, for runs/
 .PHONY: line_pair-picture
 line_pair-picture:
 	mkdir -p build/pictures
-	$(PYTHON_EXE) flow/common/gds_picture.py $(LINE_PAIR_ECO)/6_final.gds build/pictures/line_pair_route.png
+	openroad -python -exit flow/txenc/picture.py --odb $(LINE_PAIR_ECO)/6_final.odb \
+	  build/pictures/line_pair_boxes.txt build/pictures/line_pair_route.png --width 900 --pin-size 8
 
 # checks
 line_pair-utilization:

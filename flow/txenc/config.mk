@@ -119,8 +119,17 @@ export POST_CTS_TCL = $(TXENC_DIR)post_cts.tcl
 # route slew once routed (record 15: an INVx1 into 73 um of wire, 235 ps
 # at global route and 330 ps routed at SS), so global route must hold them
 # 33% under the 320 ps limit, and the margin keeps 7% more.
+# The scan inputs take margins of their own (flow/common/hold_margins.tcl).
+# At FF, from global route to the routed top of release 1.1, hold moved by
+# at most 10.1 ps on 99% of the links within one clock leaf (1,227 links,
+# 13.7 ps at most) and by 19.2 ps on the 75 links between leaves. The
+# margins are 11 ps and 20 ps, and the ECO repairs what is left against
+# sign-off's extraction.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
+export SCAN_LEAF_HOLD_SLACK_MARGIN = 11
+export SCAN_HOLD_SLACK_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(TXENC_DIR)../common/hold_margins.tcl
 export SLEW_MARGIN = 40
 
 # final report

@@ -160,7 +160,7 @@ proc txenc_core_arrivals {block port_net} {
     set free {}
     set gated {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         lassign [txenc_clock_path [[$inst findITerm CLK] getNet]] gate root
         if {$root ne $port_net} continue
         set arrival [txenc_arrival "[$inst getName]/CLK"]
@@ -259,10 +259,14 @@ dict for {name arrivals} $gated {
 }
 puts [format "after the moves: free registers at %.1f ps, gated branches from %.1f to %.1f ps at SS" \
     [txenc_mean $free] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-source [file join [file dirname [info script]] split_leaves.tcl]
+set ::split_leaves_roots [lmap root $::txenc_up_roots {[$root findITerm Y] getNet}]
+lappend ::split_leaves_roots [[$block findBTerm clk_core] getNet]
+set ::split_leaves_gates 0
+source [file join [file dirname [info script]] .. common split_leaves.tcl]
 source [file join [file dirname [info script]] balance_clocks.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
-source [file join [file dirname [info script]] scan_reorder.tcl]
+set ::scan_reorder_chains {8 9 10 11}
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 global_connect
 
 # Read the constraints again so that the port budgets count from the built
@@ -278,29 +282,12 @@ repair_design
 estimate_parasitics -placement
 
 # repair
+source [file join [file dirname [info script]] .. common hold_margins.tcl]
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
 # Remove the buffers that the gate moves and the new scan order left
-# driving nothing. This comes last, since the resizer finds removed cells
-# stale within the same session.
-set removed 1
-set total 0
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            incr removed
-        }
-    }
-    incr total $removed
-}
-puts "post_cts: removed $total buffers left driving nothing"
-
+# driving nothing.
+source [file join [file dirname [info script]] .. common remove_unloaded.tcl]

@@ -57,16 +57,21 @@ txenc-final: txenc-route
 	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),finish)
 
 # Timing ECO on the routed top, in flow variant eco, with the stage and
-# margins of the partition's (flow/common/eco.tcl). Sign-off reads it with
-# -D top_results=build/txenc/results/asap7/txenc/eco.
+# margins of the partition's (flow/common/eco.tcl), against sign-off's own
+# extraction of the routed top. The views, the checks and sign-off read
+# the top from there.
 TXENC_ECO := $(TXENC_WORK)/results/asap7/txenc/eco
+TXENC_ECO_PARASITICS := $(TXENC_WORK)/eco_parasitics
 txenc-eco: txenc-final
 	mkdir -p $(TXENC_ECO)
+	signoff run signoff/txenc.toml --only parasitics -D top_results=$(TXENC_RESULTS) \
+	  --out $(TXENC_ECO_PARASITICS) -j $(TXENC_THREADS)
 	cp $(TXENC_RESULTS)/6_final.sdc $(TXENC_ECO)/6_1_fill.sdc
 	cp $(TXENC_RESULTS)/6_final.sdc $(TXENC_ECO)/6_final.sdc
 	cp $(TXENC_RESULTS)/scan_chains.txt $(TXENC_ECO)/scan_chains.txt
 	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	  RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(abspath $(TXENC_RESULTS)) ECO_SDC=$(TXENC_SDC) \
+	  ECO_PARASITICS=$(abspath $(TXENC_ECO_PARASITICS))/parasitics \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12)
 	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),FLOW_VARIANT=eco do-6_report do-gds)
 
@@ -111,16 +116,16 @@ txenc-bumps:
 # Shift a pattern through every chain of the final netlists of both levels,
 # the partition chains included.
 TXENC_SCAN_OUT := build/txenc/scan_check
-TXENC_SCAN_ARGS = --level txenc --chains $(TXENC_RESULTS)/scan_chains.txt \
+TXENC_SCAN_ARGS = --level txenc --chains $(TXENC_ECO)/scan_chains.txt \
   --pair-netlist $(LINE_PAIR_ECO)/6_final.v --pair-chains $(LINE_PAIR_ECO)/scan_chains.txt
 txenc-scan-check:
-	$(PYTHON_EXE) checks/scan_shift.py $(TXENC_SCAN_ARGS) --netlist $(TXENC_RESULTS)/6_final.v --out $(TXENC_SCAN_OUT)
+	$(PYTHON_EXE) checks/scan_shift.py $(TXENC_SCAN_ARGS) --netlist $(TXENC_ECO)/6_final.v --out $(TXENC_SCAN_OUT)
 
 # Run the shift check on a copy with chain 9 cut, where it must fail (exit 1).
 txenc-scan-check-fault:
 	mkdir -p $(TXENC_SCAN_OUT)/cut
-	$(PYTHON_EXE) tests/cases/scan/cut_chain.py --netlist $(TXENC_RESULTS)/6_final.v \
-	  --chains $(TXENC_RESULTS)/scan_chains.txt --chain 9 --out $(TXENC_SCAN_OUT)/cut/6_final_cut.v
+	$(PYTHON_EXE) tests/cases/scan/cut_chain.py --netlist $(TXENC_ECO)/6_final.v \
+	  --chains $(TXENC_ECO)/scan_chains.txt --chain 9 --out $(TXENC_SCAN_OUT)/cut/6_final_cut.v
 	status=0; $(PYTHON_EXE) checks/scan_shift.py $(TXENC_SCAN_ARGS) --netlist $(TXENC_SCAN_OUT)/cut/6_final_cut.v \
 	  --out $(TXENC_SCAN_OUT)/cut || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "txenc-scan-check-fault: exit $$status, wanted 1 (FAIL)"; exit 1; fi; \
