@@ -81,9 +81,10 @@ First review
    * - R10
      - The IR-drop split starves the top.
      - medium
-     - 0.5% in a partition, 2.5% at the top, bumps as pad-sized sources on M9.
-     - ir check of the partition's full run (0.673%, open in
-       ``signoff/pending``); the top's not yet run
+     - 1.0% in a partition and 2.0% at the top, bumps as pad-sized sources
+       on M9. The split was first 0.5% and 2.5%, and was moved at RTL freeze
+       to the drops then measured (follow-up below).
+     - ir check of both levels in the closing run of release 1.2
 
 Second review
 -------------

@@ -180,6 +180,20 @@ serves only the two pass-through stages along the horizontal channel, from
 two root buffers, each at the centre of one of two groups of registers split
 where they come out tightest along x.
 
+A partition's tree is finished in three steps after the tree builder
+(``flow/line_pair/post_cts.tcl``). Each table macro's clock pin gets a
+BUFx8 of its own, fed from the net above the tree net that feeds its
+nearest clock gate, so the macro still runs ahead of the registers by about
+a gate and its branch. Release 1.1 hung the macro's 25-fF pin on that net
+itself, which slowed the clock gates beside it to 138 ps of slew at TT, and
+their FIFO words to 58.8 ps against the 60-ps limit. Then every register
+more than 25 um from its leaf's driver moves onto a BUFx4f placed among
+such registers and fed from the net above the leaf, behind the clock gates
+too (``flow/common/split_leaves.tcl``). The 32 registers of a FIFO word
+spread over about 50 um along the FIFO band, and the tree builder, which
+fills its leaves by count, had driven one group of them from 45 um away.
+Last, both chains are reordered by clock leaf.
+
 The top's flow builds this in steps around the tree builder. The
 partitions' and the queue macros' clock pins are taken off the net before
 the tree is built, because the builder balances such pins on a tree of
@@ -206,7 +220,7 @@ could reach a register 99 um from its driver, and a clk_core leaf beside
 the queue column reached a merger register 105 um away. On both clocks,
 registers more than 25 um from
 their leaf's driver therefore move onto a BUFx4f of their own, placed among
-them and fed from the net above the leaf (``flow/txenc/split_leaves.tcl``),
+them and fed from the net above the leaf (``flow/common/split_leaves.tcl``),
 before the stages are balanced.
 Last, the top's own scan chains are restitched so that neighbours share a
 clock leaf.
@@ -284,6 +298,35 @@ route read +9.4 ps after legalization, the routed top +0.5 ps, and sign-off
 -0.96 ps at FF on three input ports. Its margin is that 13 ps gap with 7 ps
 to spare.
 
+Scan inputs take margins of their own (``flow/common/hold_margins.tcl``).
+At FF a link between two flops on one clock leaf holds by about 14 to
+20 ps without a buffer (SDFHx1 clock-to-QN of about 30 ps against an SI hold
+time of 5 to 10 ps and the 8-ps uncertainty), so the functional margin on
+every link buffered most of the chains. Release 1.1 spent 2,482 hold buffers
+on the partition's scan inputs and 2,819 on the top's, one cell in seven of
+the partition. The gap on a link within a leaf is small, because routing
+moves both ends' clock alike, while a link between leaves moves with the
+difference of the two leaves' arrivals. Each class is repaired to the gap
+that 99% of its links showed from global route to the routed database of
+release 1.1 at FF:
+
+============================ ============== ============== ==============
+Scan inputs                  links (1.1)    gap, 99% (max) margin
+============================ ============== ============== ==============
+partition, within a leaf     629            3.3 ps (8.7)   4 ps
+partition, across leaves     569            25.7 ps (27.5) 26 ps
+top, within a leaf           1,227          10.1 ps (13.7) 11 ps
+top, across leaves           75             19.2 ps (19.2) 20 ps
+============================ ============== ============== ==============
+
+The links behind a hold buffer at release 1.1 fall in neither class and are
+left out of the table. Chains ordered by clock leaf make most links of the
+first kind. What the margins leave is repaired by each level's ECO stage
+on the routed database, against sign-off's own extraction of it (``signoff
+run --only parasitics``), to 12 ps on every endpoint. Where the ECO adds a
+cell, every signal wire is routed again along the global routes, which
+moved hold by up to 7 ps.
+
 The slew margin alone did not hold the high-fanout nets of the placement
 repair at FF. With no fanout limit, one BUFx10 drove 109 loads, read within
 a few percent of the 320 ps limit at placement, and crossed it once routed
@@ -300,6 +343,68 @@ Every partition port is driven from a flop and captured by a flop at both
 levels, so each crossing of the top gets a whole cycle. The budgets that
 split the cycle between the levels are given in
 ``signoff/line_pair.toml`` and derived in :doc:`integration`.
+
+View comparison tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip is timed with the partition's hand-off Liberty views, so each view
+must read every crossing of a partition pin no better than flat timing of
+both netlists with their SPEF. ``make handoff-compare`` times the top both
+ways in func mode and compares the worst slack of the paths through each
+signal pin of u_pair0 to u_pair3, for setup at SS and for hold at SS and FF,
+which are the sign-off checks.
+
+A view holds the partition's clock path, from its clk_core pin to the
+register behind a pin, as a fixed part of its arcs. Flat timing derates that
+path as cells and nets, by the 5% per side that both levels' functional
+constraints give. A crossing can therefore read better with the views by up
+to 5% of the insertion delay of its register in the partition, and no more.
+The latest register's insertion in the view of the corner
+(``max_clock_tree_path``) bounds every crossing, so it sets the tolerance:
+
+====== ========================== ==========
+Corner Latest register insertion  Tolerance
+====== ========================== ==========
+SS     341.0 ps                   17.0 ps
+FF     215.6 ps                   10.8 ps
+====== ========================== ==========
+
+The partition's own timing gives the same registers 358.0 ps at SS and
+226.4 ps at FF with the late derate, which is the views' figure times 1.05.
+A crossing that the views read better by more than the tolerance is a fault
+of the views, and so is a pin that only one of the two sessions times.
+
+On the build of release 1.1 (commit 7df794a, hand-off views of record 15)
+the comparison fails. Of the 173 signal pins of each copy, 115 inputs and 56
+outputs are compared, scan_en is held by case analysis and test_mode has no
+load in the partition:
+
+====== ===== ========== =============== ===================== ======================
+Corner Check Tolerance  Pins over       Worst, views - flat   Pin
+====== ===== ========== =============== ===================== ======================
+SS     setup 17.0 ps    460 of 684      +84.3 ps              u_pair2/dtu_data[23]
+SS     hold  17.0 ps    10 of 684       +22.2 ps              u_pair3/scan_in[1]
+FF     hold  10.8 ps    35 of 684       +12.6 ps              u_pair2/dtu_valid
+====== ===== ========== =============== ===================== ======================
+
+Every input reads setup at SS 22.6 to 84.3 ps better with the views, while
+the outputs stay within the tolerance (at most +6.4 ps for setup at SS and
++15.8 ps and +10.3 ps for hold at SS and FF). The view's checks are scalars,
+written without a driver at the partition's ports, so they count the
+partition's input hold buffers at zero transition. The top drives
+u_pair2/dtu_data[23] from an INVx1 with a 190 ps transition at the pin, and
+the HB4xp67 behind it takes 158 ps flat. Timed in the partition alone at SS,
+the HB4xp67 behind tbl_data[34] takes 107.4 ps at zero transition and
+136.7 ps at 88 ps, the transition that the top gives u_pair3/tbl_data[34].
+
+Release 1.2 therefore writes the views with an input transition of 80 ps
+for the setup checks and 0 for the hold checks at every data pin
+(``constraints/line_pair.func.sdc``), and gives every data pin of the view
+a max_transition of 80 ps (``flow/common/view_edges.tcl``), which the top's
+repair and its sign-off then hold. A setup check at an input counts the
+slowest edge that the top may deliver, and a hold check the sharpest. The
+SDC cannot set the limit itself, since OpenSTA takes set_max_transition on
+ports and designs only.
 
 Power
 -----
@@ -365,7 +470,11 @@ The flow swaps the flops for scan flops after the floorplan
 (``flow/common/scan_replace.tcl``) and stitches the chains by location after
 global placement. Each chain starts at the flop nearest its scan_in pin and
 sweeps its half of the die in horizontal bands, so that it ends beside its
-scan_out pin. ``checks/scan_shift.py`` flushes a random pattern through
+scan_out pin. Once the tree is built, each chain is reordered so that
+neighbours share a clock leaf wherever they can (``flow/common/scan_reorder.tcl``).
+It keeps its flops and its first flop, the leaves follow each other in the
+order that the stitch swept them, and each leaf keeps the stitch's order.
+``checks/scan_shift.py`` flushes a random pattern through
 every chain of the final netlists, both levels together at the top. Clock gates (ICG with a test
 enable) gate the FIFO storage and the output buffer by their own write
 enables, since refill words and drained entries arrive between symbols. Only
@@ -374,6 +483,122 @@ four fifths of the time. Its gate is also forced open while the partition is
 in reset, so a reset between symbols reaches the shifter and trellis state.
 
 SLVT cells are limited to 25% of each level's cells, and LVT is free.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made in the metal layers alone. ``flow/common/spares.tcl`` places them at
+the end of each level's global placement step, after the scan chains are
+stitched, so no spare flop is in a chain. The spares are created from their
+masters by odb, because the flow's cell restrictions bar the scan flops.
+The gates are RVT, like most of both levels' logic, and the flop is the
+flow's own scan flop:
+
+=========== ====================== =====
+Kind        Master                 Share
+=========== ====================== =====
+inverter    INVx1_ASAP7_75t_R      3
+buffer      BUFx2_ASAP7_75t_R      2
+NAND2       NAND2x1_ASAP7_75t_R    2
+NOR2        NOR2x1_ASAP7_75t_R     2
+AO22        AO22x1_ASAP7_75t_R     1
+OA22        OA22x2_ASAP7_75t_R     1
+XOR2        XOR2x2_ASAP7_75t_R     1
+scan flop   SDFHx1_ASAP7_75t_L     1
+=========== ====================== =====
+
+A level gets 1.7% of its cells at global placement in spares, counted as
+the run records count cells (taps and fillers aside), which comes to about
+1.5% of its placed cells at the end, since the tree and the repairs add
+about a tenth. The kinds share them by the weights above.
+
+Every input of a spare is tied low to a TIELOx1 of its own cluster, a flop's
+CLK, D, SI and SE included, with at most 32 loads on a tie (the placement
+repair's fanout limit, since the specification's limits set none). The
+outputs have no net, so the top's cleanup after the clock tree, which
+removes buffers whose output net has a single pin, leaves them. The gates
+and the ties are dont_touch. The flops are not, because a dont_touch flop
+stops the tree builder (ODB-0370), and the tied CLK keeps the builder from
+clocking them. Every spare is named ``spare_`` followed by its cluster, its
+kind and a number (``spare_r1c0_nand2_0``).
+
+Grid
+~~~~
+
+The clusters stand on a regular grid over the standard-cell area, which is
+found from the database: the rows, less every macro with its halo, and at
+the top less the four partitions as well. The grid spans the free rows, and
+its pitch is that span divided by the smallest whole number of steps of at
+most 30 um, so every point of a grid square lies within 30 um (Manhattan)
+of the square's centre. A grid point on a macro or a halo is moved to the
+nearest free row. It is dropped only where no free row lies within 30 um,
+so that no logic cell can be within reach of it, which happens only inside
+the partitions at the top. A moved point that lands within half a pitch of
+a cluster joins that cluster, so that a channel between two grid columns
+gets one cluster and not two side by side.
+
+The figures come from trial placements of both levels with the flow of
+release 1.2 (record 16), as ``make line_pair-check-spares`` and ``make
+txenc-check-spares`` read them after legalization:
+
+=============================== ==================== ========================
+Figure                          line_pair            txenc
+=============================== ==================== ========================
+cells at global placement       13,788               16,114
+spares, ties                    234, 25              274, 59
+grid, pitch                     4 x 4, 26.59 um      12 x 9, 28.87 x 27.03 um
+grid points dropped, joined     0, 2                 24, 25
+clusters                        14                   59
+farthest logic cell             27.2 um              27.8 um
+cells without, with spares      14,080, 14,339       17,317, 17,650
+cell area without, with spares  2,198.7, 2,225.5 um2 2,810.3, 2,842.9 um2
+=============================== ==================== ========================
+
+Each spare goes to a cluster with the fewest of its kind, and among those
+to the one farthest from the clusters that have the kind already, so that
+the clusters stay within a few spares of each other. In a partition every
+cluster holds every kind. The top's standard-cell area is the central
+column, the 12 um channels and the port strips, so its clusters are many
+and small. There an inverter, a buffer, a NAND2 and a NOR2 lie within
+30 um of every cluster, and each single-share kind within 60 um.
+
+``make line_pair-check-spares`` and ``make txenc-check-spares`` check a
+level's placed database. They count each kind against its share of the
+count recorded at insertion, recompute the grid from the database, and fail
+where a grid point has no cluster within half a pitch, where a kind is
+short, where a spare input is not tied or an output is connected, or where
+a logic cell lies more than 32 um (Manhattan) from a cluster. The ``-fault`` targets
+remove one cluster from a copy in memory, which must fail.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A spare's dont_touch must be cleared before any of its pins is
+reconnected, since odb refuses to disconnect such a cell (ODB-0370). Its
+inputs then leave the tie for the fix's nets, and its output gets a net of
+its own. A tie whose last load is taken stays in place, with its net,
+because removing it would change the base layers.
+
+A spare flop gets its clock by metal: its CLK leaves the tie for the
+nearest leaf net of the clock of the registers that the fix joins (on the
+top, clk_core or clk_up, and behind the same clock gate where those
+registers are gated). The leaf's driver takes one more load, so the ECO's
+sign-off must show that the leaf still meets the clock slew limit and the
+fix's paths meet setup and hold with the changed arrival.
+
+SI and SE stay tied low. The flop then captures D in shift mode as in
+function, and it stays out of the scan chains. The scan checks must then
+leave every ``spare_`` flop out: the shift simulation takes them as flops
+that may stay out of a chain, as it takes the synchronizer's clearing
+stages, and the placed-database check counts neither their SE pins nor
+their places in a chain. A flop that stays out costs the fault coverage of
+the logic that only it observes. Where a chain passes within reach, the
+flop can join it instead: its SI takes the QN net of the chain stage
+before it, its QN drives the next stage's SI, and its SE goes onto the
+nearest net of the scan_en tree. SDFH has only QN, so the chain then
+inverts once more, and the chain listing must name the flop in its place,
+since the shift simulation counts the inversions from it.
 
 Sizing
 ------
