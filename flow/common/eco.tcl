@@ -76,8 +76,13 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Swap threshold voltages next
 # swapMaster between flavours of one cell keeps every pin and shape, so
-# these repairs need no new routing.
+# these repairs need no new routing. The HB delay cells may change flavour
+# too: the partition's first closing run left its worst input paths behind
+# two HB4xp67_R each, which take 2.9 times as long at SS as at FF.
+set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $delay_cells
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+set_dont_use $delay_cells
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -93,7 +98,6 @@ eco_report "after the slew repair and the threshold-voltage swaps"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 # Free the HB delay cells for hold only, so that a short miss takes one
 # small cell.
-set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $delay_cells

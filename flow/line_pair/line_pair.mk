@@ -20,7 +20,7 @@ LINE_PAIR_CONFIG_SDC := constraints/line_pair.func.sdc
 line_pair_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_THREADS),$(LINE_PAIR_FLOW_ARGS) $(1))
 
 .PHONY: line_pair-synth line_pair-floorplan line_pair-place line_pair-cts line_pair-grt line_pair-route line_pair-final
-.PHONY: line_pair-eco line_pair-port-registers line_pair-clock-report
+.PHONY: line_pair-eco-first line_pair-eco line_pair-port-registers line_pair-clock-report
 .PHONY: line_pair-abstract line_pair-check line_pair-early line_pair-utilization
 .PHONY: line_pair-check-placed line_pair-check-placed-fault
 .PHONY: line_pair-scan-check line_pair-scan-check-fault
@@ -48,30 +48,43 @@ line_pair-route: line_pair-cts
 line_pair-final: line_pair-route
 	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),$(LINE_PAIR_FLOW_ARGS) finish)
 
-# Timing ECO on the routed partition, in flow variant eco, which is the
-# partition that the views, the checks, the top and sign-off read. It
-# repairs slew, setup and hold against sign-off's own extraction of the
-# routed database, swapping threshold voltages first, routes again where
-# nets changed and writes the final views and GDS there. Hold is repaired
-# to 12 ps on every path, since the new routing moves hold by up to 7 ps
-# and flat timing read one endpoint inside a partition 7.1 ps worse than
-# the partition alone (doc/plan.rst, Repair margins).
+# Timing ECO on the routed partition, in two rounds against sign-off's own
+# extraction. The first, on the routed database (flow variant eco1),
+# repairs slew, setup and hold, swapping threshold voltages first, routes
+# again where nets changed and writes its final database there. Hold is
+# repaired to 12 ps on every path, since the new routing moves hold by up
+# to 7 ps and flat timing read one endpoint inside a partition 7.1 ps worse
+# than the partition alone (doc/plan.rst, Repair margins). The second, on
+# the first's result (flow variant eco, which the views, the checks, the
+# top and sign-off read), repairs setup again by threshold voltage, which
+# needs no new routing, and hold only below those 7.1 ps and 1 ps more. In
+# the first closing run of release 1.2 the first round's routing took
+# setup from +2.2 ps to -34.0 ps in sign-off, on table-write inputs behind
+# two HB4xp67_R each.
 LINE_PAIR_ECO_VARIANT ?= eco
 LINE_PAIR_ECO := $(LINE_PAIR_WORK)/results/asap7/line_pair/$(LINE_PAIR_ECO_VARIANT)
-LINE_PAIR_ECO_PARASITICS := $(LINE_PAIR_WORK)/eco_parasitics
-line_pair_eco_orfs = $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=$(LINE_PAIR_ECO_VARIANT) $(1))
-line_pair-eco: line_pair-final
-	mkdir -p $(LINE_PAIR_ECO)
-	signoff run signoff/line_pair.toml --only parasitics -D results=$(LINE_PAIR_RESULTS) \
-	  --out $(LINE_PAIR_ECO_PARASITICS) -j $(LINE_PAIR_THREADS)
-	cp $(LINE_PAIR_RESULTS)/6_final.sdc $(LINE_PAIR_ECO)/6_1_fill.sdc
-	cp $(LINE_PAIR_RESULTS)/6_final.sdc $(LINE_PAIR_ECO)/6_final.sdc
-	cp $(LINE_PAIR_RESULTS)/scan_chains.txt $(LINE_PAIR_ECO)/scan_chains.txt
-	$(call line_pair_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(abspath $(LINE_PAIR_RESULTS)) ECO_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC)) \
-	  ECO_PARASITICS=$(abspath $(LINE_PAIR_ECO_PARASITICS))/parasitics \
-	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_MAX_FANOUT=32)
-	$(call line_pair_eco_orfs,do-6_report do-gds)
+LINE_PAIR_ECO_FIRST := $(LINE_PAIR_WORK)/results/asap7/line_pair/eco1
+
+# $(call line_pair_eco_round,SOURCE,VARIANT,SLEW SETUP HOLD MARGINS)
+define line_pair_eco_round
+	mkdir -p $(LINE_PAIR_WORK)/results/asap7/line_pair/$(2)
+	signoff run signoff/line_pair.toml --only parasitics -D results=$(1) \
+	  --out $(LINE_PAIR_WORK)/$(2)_parasitics -j $(LINE_PAIR_THREADS)
+	cp $(1)/6_final.sdc $(LINE_PAIR_WORK)/results/asap7/line_pair/$(2)/6_1_fill.sdc
+	cp $(1)/6_final.sdc $(LINE_PAIR_WORK)/results/asap7/line_pair/$(2)/6_final.sdc
+	cp $(1)/scan_chains.txt $(LINE_PAIR_WORK)/results/asap7/line_pair/$(2)/scan_chains.txt
+	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=$(2) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(abspath $(1)) ECO_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC)) \
+	  ECO_PARASITICS=$(abspath $(LINE_PAIR_WORK)/$(2)_parasitics)/parasitics $(3) ECO_MAX_FANOUT=32)
+	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=$(2) do-6_report do-gds)
+endef
+
+line_pair-eco-first: line_pair-final
+	$(call line_pair_eco_round,$(LINE_PAIR_RESULTS),eco1,ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12)
+
+line_pair-eco: line_pair-eco-first
+	$(call line_pair_eco_round,$(LINE_PAIR_ECO_FIRST),$(LINE_PAIR_ECO_VARIANT),ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8)
 
 # Rerun from a stage, for example make line_pair-clean-floorplan line_pair-place
 line_pair-clean-%:
