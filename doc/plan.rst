@@ -325,7 +325,14 @@ first kind. What the margins leave is repaired by each level's ECO stage
 on the routed database, against sign-off's own extraction of it (``signoff
 run --only parasitics``), to 12 ps on every endpoint. Where the ECO adds a
 cell, every signal wire is routed again along the global routes, which
-moved hold by up to 7 ps.
+moved hold by up to 7 ps. In the partition that routing also cost setup:
+in the first closing run of release 1.2 it took the table-write inputs from
++2.2 ps to -34.0 ps in sign-off, each behind two HB4xp67_R that hold the
+port's minimum delay of 0 at FF and take 2.9 times as long at SS. The
+partition's ECO therefore runs a second round on the first one's routed
+result, against a new extraction, which swaps threshold voltages for
+setup (the HB cells included) and needs no routing, and repairs hold only
+below 8 ps (the 7.1 ps of flat timing and 1 ps more).
 
 The slew margin alone did not hold the high-fanout nets of the placement
 repair at FF. With no fanout limit, one BUFx10 drove 109 loads, read within

@@ -37,6 +37,10 @@ eco_report "before repair"
 # Note each net's pins and their places, to find the nets that change. A
 # threshold-voltage swap keeps the footprint and the pins, so the master is
 # left out.
+proc eco_cell_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 proc eco_net_state {block} {
   set state {}
   foreach net [$block getNets] {
@@ -45,7 +49,7 @@ proc eco_net_state {block} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
-        [[$inst getMaster] getWidth]]
+        [eco_cell_base [[$inst getMaster] getName]]]
     }
     dict set state [$net getName] [lsort $pins]
   }
@@ -83,6 +87,23 @@ set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $delay_cells
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set_dont_use $delay_cells
+
+# Keep each swap within its cell
+# The swap may take another cell of the same width, whose pins lie
+# elsewhere (an HB4xp67_R became a BUFx4_SL, and 24 nets were left open),
+# so such a cell takes the fastest flavour of the cell that it was.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  set original [dict get $masters $name]
+  if {[eco_cell_base [[$inst getMaster] getName]] eq [eco_cell_base $original]} continue
+  set fastest [[ord::get_db] findMaster "[eco_cell_base $original]_ASAP7_75t_SL"]
+  if {$fastest eq "NULL"} {
+    set fastest [[ord::get_db] findMaster $original]
+  }
+  puts "eco: $name takes [$fastest getName], not [[$inst getMaster] getName]"
+  $inst swapMaster $fastest
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
