@@ -182,8 +182,25 @@ if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
 # rest of the design in place, the router met pins without an access point
 # (DRT-1231) on nets that had not changed, and its violations grew past
 # 1,800 in the first pass after the first such net was freed (runs/12).
+# A cell swap with the global router open leaves the cell's nets without
+# wires, although no pin moves: the partition's second round left 24 such
+# nets open, and routing them again with the rest in place grew to 766
+# violations. Where no net changed, the swaps are therefore listed, and
+# eco_swaps.tcl makes them on the routed database itself.
+set swap_list $::env(RESULTS_DIR)/eco_swaps.txt
+file delete $swap_list
 if {![llength $reroute]} {
-  puts "eco: no net changed, so detailed routing is skipped"
+  set handle [open $swap_list w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $handle "$name [[$inst getMaster] getName]"
+      incr count
+    }
+  }
+  close $handle
+  puts "eco: no net changed, so detailed routing is skipped; $count swaps listed in $swap_list"
 } else {
   set dropped 0
   foreach net [$block getNets] {

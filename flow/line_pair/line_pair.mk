@@ -77,6 +77,10 @@ define line_pair_eco_round
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(abspath $(1)) ECO_SDC=$(abspath $(LINE_PAIR_CONFIG_SDC)) \
 	  ECO_PARASITICS=$(abspath $(LINE_PAIR_WORK)/$(2)_parasitics)/parasitics $(3) ECO_MAX_FANOUT=32)
+	if [ -s $(LINE_PAIR_WORK)/results/asap7/line_pair/$(2)/eco_swaps.txt ]; then \
+	  $(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),1,FLOW_VARIANT=$(2) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=eco_swaps ECO_SOURCE=$(abspath $(1))); \
+	fi
 	$(call orfs,$(LINE_PAIR_CONFIG),$(LINE_PAIR_WORK),$(LINE_PAIR_ROUTE_THREADS),FLOW_VARIANT=$(2) do-6_report do-gds)
 endef
 

@@ -73,6 +73,10 @@ txenc-eco: txenc-final
 	  RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(abspath $(TXENC_RESULTS)) ECO_SDC=$(TXENC_SDC) \
 	  ECO_PARASITICS=$(abspath $(TXENC_ECO_PARASITICS))/parasitics \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12)
+	if [ -s $(TXENC_ECO)/eco_swaps.txt ]; then \
+	  $(call txenc_orfs_threads,1,FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/eco_swaps.tcl) \
+	    RUN_LOG_NAME_STEM=eco_swaps ECO_SOURCE=$(abspath $(TXENC_RESULTS))); \
+	fi
 	$(call txenc_orfs_threads,$(TXENC_ROUTE_THREADS),FLOW_VARIANT=eco do-6_report do-gds)
 
 # Remove the tie cells that the first scan stitch left on unread nets, on
