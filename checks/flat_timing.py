@@ -19,6 +19,7 @@ CHECKS = {"SS": ["setup", "hold"], "FF": ["hold"]}
 RESULT = re.compile(r"^flat_timing: RESULT (\w+) (\w+) (\w+) wns (\S+) tns (\S+)$")
 FINDING = re.compile(r"^Warning: There (?:are|is) (\d+) (.+?)\.$")
 UNTIMED = re.compile(r"unconstrained endpoint|unclocked register")
+SPARE = re.compile(r"(^|/)spare_")
 NOT_FOUND = re.compile(r"module (\S+) not found")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 WRITE_NETLIST = "read_db {odb}\nwrite_verilog {netlist}\n"
@@ -122,8 +123,18 @@ def run_session(mode, corner, sdc, environment, out):
             continue
         match = FINDING.match(line)
         if match and UNTIMED.search(match.group(2)):
-            names = [name.strip() for name in lines[number + 1:number + 4] if name.startswith("  ")]
-            untimed.append(f"{match.group(1)} {match.group(2)} (first: {', '.join(names)})")
+            # The spare flops' clocks are tied low until a metal fix uses one.
+            names = []
+            for name in lines[number + 1:]:
+                if not name.startswith("  "):
+                    break
+                names.append(name.strip())
+            spares = [name for name in names if SPARE.search(name)]
+            rest = [name for name in names if not SPARE.search(name)]
+            if spares:
+                notes.append(f"{len(spares)} {match.group(2)} on spare flops, whose clocks are tied low")
+            if rest or not names:
+                untimed.append(f"{match.group(1)} {match.group(2)} (first: {', '.join(rest[:3] or names[:3])})")
         elif match:
             notes.append(line[len("Warning: "):])
         elif line.startswith("flat_timing: FAIL"):

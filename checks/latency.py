@@ -102,6 +102,9 @@ class NetlistProbes:
         for master, name, pins in instances:
             if not (scan_shift.SCAN_FLOP.match(master) or scan_shift.PLAIN_FLOP.match(master)):
                 continue
+            # Spare flops drive nothing until a metal fix uses one.
+            if name.startswith("spare_"):
+                continue
             if "QN" in pins:
                 output = ("QN", True)
             elif "Q" in pins:
