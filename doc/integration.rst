@@ -11,10 +11,12 @@ views are handed over as well, since timing across the hierarchy needs them.
 What is seen at the ports is specified in :doc:`interface`, and the table
 macros are located in :doc:`table_map`.
 
-The block is not signed off. Both levels are routed to GDS and have had one
-full sign-off run each, and the open items are listed under `Status`_.
-Timing, power and IR drop rest on the fakeram models, which have a typical
-view only, so such figures on this page are estimates.
+Release 1.2 is signed off at both levels, with two misses of its own listed
+under `Status`_. Timing, power and IR drop rest on the fakeram models,
+which have a typical view only, so such figures on this page are
+estimates. Every figure on this page comes from the closing run of release
+1.2 (run record *Release 1.2: scan-chain hold, spare cells, the partition's
+clock tree, hierarchy checks*) unless it names another run.
 
 Outlines and layers
 -------------------
@@ -28,8 +30,8 @@ txenc     347.54 um x 244.35 um 0.54 um      M1 to M7       M9 straps
 
 The partition's side is set in ``flow/line_pair/config.mk`` so that standard
 cells fill 54% of the core outside the macros and their halos at the
-floorplan. With scan flops in place this measured 53.5% (run record *line_pair
-scan, clock tree and global route*). ``flow/txenc/config.mk`` derives the
+floorplan. With scan flops in place this measured 53.50% in the closing
+run. ``flow/txenc/config.mk`` derives the
 top's core from the partition's LEF. Across it holds two partitions, two
 12-um channels and the 105.32-um queue column, and up it holds two
 partitions, the 12-um channel between the rows and a 7-um port strip at each
@@ -108,21 +110,20 @@ insertion delay of its view:
 ========= ========================= =============================================
 View      Clock path                Insertion delay at SS, FF and TT
 ========= ========================= =============================================
-txenc     clk_core pin to the top's 453 ps, 274 ps and 338 ps
+txenc     clk_core pin to the top's 476 ps, 288 ps and 355 ps
           registers
-txenc     clk_up pin to the         345 ps, 227 ps and 268 ps
+txenc     clk_up pin to the         319 ps, 202 ps and 243 ps
           pass-through registers
-line_pair clk_core pin to the       285 ps, 176 ps and 215 ps
+line_pair clk_core pin to the       294 ps, 180 ps and 221 ps
           partition's registers
 ========= ========================= =============================================
 
 These are the mean clock arrivals at the registers that the sign-off runs
-of both levels measured in the closing run (run record *Closing run from a
-clean checkout*), at SS, FF and TT in that order, with the driver of the SDC
-at the clock pin. They rest on the fakeram models and are estimates. Inside
-txenc each partition's clock pin is fed from the clk_core pin through a
-buffer and repeaters of its own, balanced so that the partitions' registers
-run within 20 ps of the top's at SS and within 41 ps at FF
+of both levels measured in the closing run, at SS, FF and TT in that order,
+with the driver of the SDC at the clock pin. They rest on the fakeram
+models and are estimates. Inside txenc each partition's clock pin is fed
+from the clk_core pin through a buffer and repeaters of its own, balanced
+against the insertion delay that the partition's views give
 (``flow/txenc/balance_clocks.tcl``).
 
 The constraints drive every input, the clocks included, from a
@@ -191,8 +192,7 @@ rst_core_n                        in   none      500 to the     500 to the
 In functional mode scan_en and test_mode are held low, but the scan ports
 keep their 500-ps budgets, because the specification's limits time every
 port in that mode. In the closing run every port met its budget in both
-modes at SS and FF (run record *Top closure: grid over the
-partitions, output stage, margins, clock leaves*).
+modes at SS and FF.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -241,15 +241,13 @@ Chain   Clock    Content                        Scan flops  Stages        Invert
 11      clk_up   pass-through stage 2 (east)    256         256           no
 ======= ======== ============================== =========== ============= ========
 
-k runs from 0 to 3, and chain n uses scan_in[n] and scan_out[n]. The
-partition's chain lengths come from its routed databases (run record
-*line_pair detailed route and final*, and :doc:`verification`, section
-Scan), and the top's from its scan insertion (run record *txenc scan and
-clock tree*). A rebuild stitches the chains again, so take the chains of a
-build from ``scan_chains.txt`` in the results folder of each level.
-``checks/scan_shift.py`` flushed all twelve chains of the routed top, with
-the partitions' netlists in place (run record *txenc route and first full
-sign-off run*).
+k runs from 0 to 3, and chain n uses scan_in[n] and scan_out[n]. The chain
+lengths are those of the closing run's final databases. Both levels
+reorder their chains by clock leaf once the tree is built, which keeps each
+chain's flops and ends, so a rebuild can change the order but not the
+lengths. Take the order of a build from ``scan_chains.txt`` in the results
+folder of each level. ``checks/scan_shift.py`` flushed all twelve chains
+of the closing run's top, with the partitions' netlists in place.
 
 Only the functional and shift modes are constrained. A capture cycle with
 test_mode high and scan_en low is timed by neither SDC.
@@ -306,27 +304,15 @@ supply budget.
 
 The check assumes 3 mW per table macro and 6 mW per queue macro, as the
 specification does, and the top counts each partition with the current of
-its own run. The second route of the partition dropped 0.607% on VDD (run
-record *line_pair second route: denser M5 straps*), and the routed top
-dropped 1.30% on VSS and 1.26% on VDD (run record *txenc route and first full
-sign-off run*), with the partitions' current left out. In the closing run
-of release 1.0, the first in which the top's check counted each partition at its own run's
-51.5 mW, the partition dropped 0.50% on VDD and the top 3.20% on VDD and
-2.52% on VSS (run record *Closing run from a clean checkout*), most of it
-over the partitions. With a pair of M7 straps over each column of
-partitions and wider M8 and M9 straps, the top dropped 1.36% on VDD and
-1.49% on VSS in the closing run of release 1.1 (run record *Top closure: grid over the
-partitions, output stage, margins, clock leaves*). With the partition's own
-0.50% (VDD) and 0.30% (VSS) added, the two levels take 1.86% and 1.79% of
-the specification's 3%.
+its own run. In the closing run of release 1.2 the partition dropped 0.38%
+on VDD and 0.28% on VSS, and the top 1.36% on VDD and 1.22% on VSS. With
+the partition's own drop added, the two levels take 1.74% and 1.50% of the
+specification's 3%.
 
 Note that the power runs at TT in the workload put more into the macros
-than the check assumes. The eight table macros of a partition drew 46.6 mW
-(run record *line_pair first full sign-off run*), and the four queue macros
-drew 35.3 mW (run record *txenc route and first full sign-off run*). One copy
-draws 252.9 mW at TT in the workload, with each partition counted at the
-51.5 mW of its own run (run record *Closing run from a clean checkout*),
-which makes the figure an estimate.
+than the check assumes. The eight table macros of a partition draw
+46.6 mW. One copy draws 253.7 mW at TT in the workload, with each partition
+counted at the 51.6 mW of its own run, which makes the figure an estimate.
 
 Upstream bus
 ------------
@@ -340,15 +326,13 @@ its east pin. Inside the block the
 bus runs on M4 and M6 in the channel, spreads over an M6 band of at least
 24 um over the queue column and jogs on M5 (:doc:`plan`, section
 Pass-through routing). The top's channels measured 12.000 um beside the
-column and 11.988 um between the partition rows (run record *txenc placement
-at 1.0 GHz*).
+column and 11.988 um between the partition rows.
 
 You bring the bus to the west pins on M4 and M6 in turn, and take it from
 the east pins the same way. Its budgets are 550 ps into up_in and 600 ps out
-of up_out, at 1.25 ns. Two items of the bus are open at the routed top.
-up_out[75] misses its budget by 21.8 ps, and the port registers of stage 2
-spread 98.8 ps around their mean at SS against the 62.5 ps allowed (run
-record *txenc route and first full sign-off run*).
+of up_out, at 1.25 ns. Both are met at SS and FF, and the port registers
+of the top spread at most 33.1 ps around their mean clock arrival, against
+the 62.5 ps allowed on clk_up.
 
 Keep-outs
 ---------
@@ -422,18 +406,41 @@ the block flat. The SDCs in ``constraints/`` find the mean clock arrival
 through ``/opt/signoff/sdc.tcl``, which the sign-off command installs, so a
 chip flow that reads them needs that file too.
 
-No run of ``make handoff`` is recorded yet. The partition's LEF and its
-Liberty at slow, typical and fast were written by ``make
-line_pair-abstract`` from its first route (run record *line_pair detailed
-route and final*), and the top was built against them. The fakeram macros
-have a typical view only, so the SS and FF views of both levels time them
-from that view with a 10% derate.
+The partition's Liberty views write each setup check at a data pin for an
+80-ps edge and each hold check for a sharp one, and give every data pin a
+max_transition of 80 ps (:doc:`plan`, section View comparison tolerance).
+The top's views are written at a sharp edge, so drive the top's inputs as
+the constraints do, from a BUFx4_ASAP7_75t_R or stronger, with its register
+beside the pin. ``make signoff`` writes the hand-off views of both levels
+from the closing databases and compares the partition's views with flat
+timing (``make handoff-compare``). The fakeram macros have a typical view
+only, so the SS and FF views of both levels time them from that view with
+a 10% derate.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in the metal layers alone:
+inverters, buffers, NAND2, NOR2, AO22, OA22, XOR2 and scan flops, about
+1.5% of the placed cells, in clusters on a grid of at most 30 um over the
+standard-cell area. Their names begin with ``spare_``, their inputs are
+tied low, their outputs are open, and every spare but the flops is
+dont_touch. :doc:`plan`, section Spare cells, gives the mix, the grid and
+how a spare flop gets its clock and scan connection.
 
 Status
 ------
 
-Both levels are signed off: in the closing run each ended SIGNOFF PASS,
-built with ``make signoff`` from a clean clone (commit 7df794a) and
-recorded in ``runs/signoff.csv`` (run record *Top closure: grid over the
-partitions, output stage, margins, clock leaves*). The views of both levels
-come from those databases, and ``signoff/pending`` holds no row.
+Both levels end SIGNOFF PASS on the databases of release 1.2 and are
+recorded in ``runs/signoff.csv``: line_pair with 27 checks passed, txenc
+with 28. The closing run started as ``make signoff`` from a clean clone of
+commit 6f73537. The partition's ECO then gained a second round, which ran
+with the top's sign-off in a second clone at commit 77877f8 on the closing
+run's routed databases, so no single clean run has rebuilt release 1.2.
+``signoff/pending`` lists two misses of the project's own. The partition
+draws 51.607 mW and the top 253.667 mW at TT in the workload, 0.2% and
+0.1% above release 1.1. And the partition's views read hold at some
+inputs better than flat timing by more than the comparison's tolerance
+(up to 25.9 ps at SS against 20.4 ps, and 15.5 ps at FF against 12.5 ps),
+although each such input holds by at least 34.3 ps flat. Where hold across
+a partition pin matters to you, time the chip flat.

@@ -413,6 +413,13 @@ slowest edge that the top may deliver, and a hold check the sharpest. The
 SDC cannot set the limit itself, since OpenSTA takes set_max_transition on
 ports and designs only.
 
+On the databases of release 1.2 (record 16) setup at SS stays within the
+tolerance at every pin (worst +11.9 ps against 20.4 ps, the tolerance from
+a latest insertion of 408.7 ps). Hold does not: 136 inputs read better with
+the views at SS (worst +25.9 ps) and 212 at FF (+15.5 ps against 12.5 ps),
+each of which holds by at least 175.9 ps and 34.3 ps flat. The comparison
+fails, and the miss stands in ``signoff/pending``.
+
 Power
 -----
 
@@ -545,21 +552,20 @@ the partitions at the top. A moved point that lands within half a pitch of
 a cluster joins that cluster, so that a channel between two grid columns
 gets one cluster and not two side by side.
 
-The figures come from trial placements of both levels with the flow of
-release 1.2 (record 16), as ``make line_pair-check-spares`` and ``make
+The figures come from the placed databases of the closing run of release
+1.2 (record 16), as ``make line_pair-check-spares`` and ``make
 txenc-check-spares`` read them after legalization:
 
 =============================== ==================== ========================
 Figure                          line_pair            txenc
 =============================== ==================== ========================
-cells at global placement       13,788               16,114
-spares, ties                    234, 25              274, 59
+spares, ties                    234, 25              285, 59
 grid, pitch                     4 x 4, 26.59 um      12 x 9, 28.87 x 27.03 um
-grid points dropped, joined     0, 2                 24, 25
-clusters                        14                   59
-farthest logic cell             27.2 um              27.8 um
-cells without, with spares      14,080, 14,339       17,317, 17,650
-cell area without, with spares  2,198.7, 2,225.5 um2 2,810.3, 2,842.9 um2
+grid points dropped             0                    24
+farthest logic cell             27.2 um              28.0 um
+cells without, with spares      14,080, 14,339       17,922, 18,266
+cell area without, with spares  2,198.7, 2,225.5 um2 2,821.3, 2,855.3 um2
+spares in the final cells       1.45% of 16,152      1.36% of 20,975
 =============================== ==================== ========================
 
 Each spare goes to a cluster with the fewest of its kind, and among those

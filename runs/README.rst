@@ -290,3 +290,73 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 3,391.8
      - 15
+   * - trial t4, 1.1 placement
+     - line_pair
+     - global route
+     - +14.6
+     - 0
+     - +10.3
+     - 0
+     - -
+     - 2,562.4 (flow); clock slew 27.2 ps at TT (estimate); 383 hold buffers on SI
+     - 16
+   * - trial t6, from the floorplan
+     - line_pair
+     - global route
+     - +1.8
+     - 0
+     - +5.4
+     - 0
+     - -
+     - 2,637.5 (flow); 417 hold buffers on SI, 234 spares
+     - 16
+   * - trial t5, from the floorplan
+     - txenc
+     - global route
+     - +22.4
+     - 0
+     - +13.1
+     - 0
+     - -
+     - 3,386.3 (flow); 261 hold buffers on SI, 274 spares
+     - 16
+   * - trial t7, from the floorplan
+     - txenc
+     - global route
+     - +17.8
+     - 0
+     - +12.9
+     - 0
+     - -
+     - 3,438.1 (flow); 80-ps partition inputs; 265 hold buffers on SI
+     - 16
+   * - closing run, 6f73537, ECO round 1
+     - line_pair
+     - ECO (flow variant eco), full sign-off, SIGNOFF FAIL (slack)
+     - -34.0 (sign-off)
+     - -144.5 (11 endpoints)
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,575.7
+     - 16
+   * - second clone, 77877f8, ECO round 2
+     - line_pair
+     - ECO round 2 (threshold-voltage swaps), full sign-off, SIGNOFF PASS
+     - +14.4 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,575.7; clock slew 28.5 ps at TT
+     - 16
+   * - closing run, top built at 6f73537, signed off at 77877f8
+     - txenc
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +35.1 (sign-off)
+     - 0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,256.8; 281 hold buffers on SI
+     - 16
