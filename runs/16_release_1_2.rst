@@ -207,6 +207,9 @@ clone, its GDS merged again with the second round's partition, and
 sign-off read it there with the second round's views: 28 checks passed,
 levels among them. The project's own checks ran in the second clone.
 
+``signoff run --release`` on the same databases in the second clone
+passed at both levels: line_pair 28 checks, txenc 29, record among them.
+
 Two own checks failed first on the spare flops, whose clocks are tied:
 flat timing counted their 94 clock pins as unclocked registers in every
 session, and the latency check stopped on a flop with no output. Both now
