@@ -82,4 +82,6 @@ if {[info exists ::line_pair_view_edge]} {
   source [file join [file dirname [info script]] .. common view_edges.tcl]
   view_edge_limit $views/${level}_$corner.lib $::line_pair_view_edge clk_core
 }
+source [file join [file dirname [info script]] .. common view_checks.tcl]
+view_ocv_checks $views/${level}_$corner.lib [expr {$level eq "line_pair"}]
 puts "handoff: $level $corner: wrote $views/${level}_$corner.lib"

@@ -58,6 +58,8 @@ puts "abstract: wrote $clock_file"
 write_timing_model -library_name line_pair_$corner -cell_name line_pair $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib
 source [file join [file dirname [info script]] .. common view_edges.tcl]
 view_edge_limit $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib $::line_pair_view_edge clk_core
+source [file join [file dirname [info script]] .. common view_checks.tcl]
+view_ocv_checks $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib 1
 puts "abstract: wrote $::env(LINE_PAIR_VIEWS)/line_pair_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LINE_PAIR_VIEWS)/line_pair.lef

@@ -100,6 +100,12 @@ export MAX_ROUTING_LAYER = M6
 
 # clock tree
 export PRE_CTS_TCL = $(LINE_PAIR_DIR)/pre_cts.tcl
+# Build the tree from mid-size buffers. Left to choose, the builder took
+# BUFx24 for all 486 of its buffers, though most drive a few registers of
+# one FIFO word, and the clock network drew 2.27 mW at TT; from these it
+# took BUFx8 and BUFx12f, which drew 1.56 mW, with slew 32.7 ps at TT and
+# skew 79 ps (global route, record 17).
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Re-time the ports against the built tree before repair. The tree step's own
 # repair is skipped, and POST_CTS_TCL reads the SDC again and repairs.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -108,6 +108,9 @@ export PRE_CTS_TCL = $(TXENC_DIR)pre_cts.tcl
 # from one pass-through stage to the other, and its leaves' inputs missed
 # the 320 ps slew limit.
 export CTS_BUF_DISTANCE = 60
+# Build the tree from mid-size buffers, as in the partition. Left to
+# choose, the builder took BUFx24 for every buffer (record 17).
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(TXENC_DIR)post_cts.tcl
 # Repair margins, from the gap between the flow and sign-off (see
 # doc/plan.rst, Repair margins). Setup takes the partition's 15 ps. Hold
