@@ -180,6 +180,16 @@ serves only the two pass-through stages along the horizontal channel, from
 two root buffers, each at the centre of one of two groups of registers split
 where they come out tightest along x.
 
+Both levels build their trees from BUFx4f, BUFx8 and BUFx12f
+(``CTS_BUF_LIST``). Left to choose, the tree builder took BUFx24 for every
+buffer, 486 in the partition and 372 at the top, although most of them
+drive one branch of a FIFO word of 32 registers within a few um. At global
+route the partition's clock network then drew 2.27 mW at TT in the
+workload, 8% of its logic's power without the macros' own, and with the
+list 1.56 mW, at 32.7 ps of clock slew at TT and 79 ps of skew against
+214 ps (record 17). The builder takes BUFx8 for the root and the leaves and
+BUFx12f for the wire segments.
+
 A partition's tree is finished in three steps after the tree builder
 (``flow/line_pair/post_cts.tcl``). Each table macro's clock pin gets a
 BUFx8 of its own, fed from the net above the tree net that feeds its
@@ -334,6 +344,14 @@ result, against a new extraction, which swaps threshold voltages for
 setup (the HB cells included) and needs no routing, and repairs hold only
 below 8 ps (the 7.1 ps of flat timing and 1 ps more).
 
+The resizer takes HB4xp67, the HB cell with the most delay for its area,
+for every scan link, so a link that lacks 3 ps gets about 36 ps at FF.
+After each repair before routing, every delay cell whose output reaches
+scan inputs alone is therefore given the smallest HB cell that still holds
+each of its links to the class margin, keeps its setup slack above the
+setup margin and gives an edge of at most 60 ps. The cells keep their
+place, since every smaller HB cell is narrower.
+
 The slew margin alone did not hold the high-fanout nets of the placement
 repair at FF. With no fanout limit, one BUFx10 drove 109 loads, read within
 a few percent of the 320 ps limit at placement, and crossed it once routed
@@ -415,10 +433,28 @@ ports and designs only.
 
 On the databases of release 1.2 (record 16) setup at SS stays within the
 tolerance at every pin (worst +11.9 ps against 20.4 ps, the tolerance from
-a latest insertion of 408.7 ps). Hold does not: 136 inputs read better with
-the views at SS (worst +25.9 ps) and 212 at FF (+15.5 ps against 12.5 ps),
-each of which holds by at least 175.9 ps and 34.3 ps flat. The comparison
-fails, and the miss stands in ``signoff/pending``.
+a latest insertion of 408.7 ps). Hold did not: 136 inputs read better with
+the views at SS (worst +25.9 ps) and 212 at FF (+15.5 ps against 12.5 ps).
+The cause is that write_timing_model writes every arc at nominal delay,
+whatever derates the session sets, and the top derates a view's delay arcs
+but not its checks. An input's hold check then leaves out the late derate
+on the capture clock inside the partition and the early derate on the data
+path to its register. At u_pair1/tbl_data[59] the view gave a fall hold
+check of 59.7 ps at SS, the nominal sum of the register's clock insertion
+and hold time less the delay through two HB4xp67 and two buffers, while
+the same sum with the derates is 85.2 ps.
+
+Each input check of the views is therefore written again from the
+derated timing of the same session (``flow/common/view_checks.tcl``): it
+is made worse by what the derates take from that input's worst slack for
+the check and edge. The same sums with every derate at 1 must give the
+figures that write_timing_model wrote, within 0.5 ps, or the partition's
+view is refused. The outputs need nothing, because their arcs are delays,
+which the top derates. On the databases of record 16 the checks of the
+slow view moved by up to 26.7 ps and those of the fast view by up to
+16.0 ps, and the comparison then passed (hold at SS +17.7 ps at
+u_pair2/scan_out[1] and at FF +11.7 ps at u_pair0/out_data[7], against
+20.4 ps and 12.5 ps). The closing run's figures are in record 17.
 
 Power
 -----

@@ -85,6 +85,86 @@ proc ::functional_hold_endpoints {scan_inputs} {
   return [concat $pins [all_outputs]]
 }
 
+# The SI pins that a delay cell's output reaches through buffers and delay
+# cells, or an empty list where it also reaches anything else
+proc ::delay_cell_scan_sinks {inst} {
+  set sinks {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks "[$sink getName]/SI"
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$sink findITerm Y] getNet]
+      } else {
+        return {}
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+  }
+  return $sinks
+}
+
+# Give each delay cell on a scan link the smallest HB cell that still holds
+# the link to its class margin, without a setup loss below the setup margin
+# or an edge slower than 60 ps. repair_timing takes HB4xp67 for every link,
+# and it supplies about 36 ps at FF where many links need a few.
+proc ::downsize_scan_delay_cells {leaf_inputs other_inputs} {
+  set margins [dict create]
+  foreach pin $leaf_inputs {
+    dict set margins [get_full_name $pin] $::env(SCAN_LEAF_HOLD_SLACK_MARGIN)
+  }
+  foreach pin $other_inputs {
+    dict set margins [get_full_name $pin] $::env(SCAN_HOLD_SLACK_MARGIN)
+  }
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  set counts [dict create]
+  set tried 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set original [$inst getMaster]
+    if {![regexp {^HB([2-4])xp67_ASAP7_75t_(\w+)$} [$original getName] -> size flavour]} continue
+    set sinks [::delay_cell_scan_sinks $inst]
+    if {![llength $sinks]} continue
+    set margin 0
+    foreach sink $sinks {
+      set name [get_full_name [get_pins $sink]]
+      if {![dict exists $margins $name]} {
+        set margin ""
+        break
+      }
+      set margin [expr {max($margin, [dict get $margins $name])}]
+    }
+    if {$margin eq ""} continue
+    incr tried
+    set output [get_pins "[$inst getName]/Y"]
+    set setup_floor [expr {min([get_property $output slack_max], $setup_margin)}]
+    set chosen $original
+    for {set smaller 1} {$smaller < $size} {incr smaller} {
+      set master [[ord::get_db] findMaster HB${smaller}xp67_ASAP7_75t_$flavour]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      if {[get_property $output slack_min] >= $margin && [get_property $output slack_max] >= $setup_floor
+          && [get_property $output slew_max] <= 60} {
+        set chosen $master
+        break
+      }
+      $inst swapMaster $original
+    }
+    dict incr counts [$chosen getName]
+  }
+  set summary [lmap {name count} [dict get $counts] {format "%d %s" $count $name}]
+  puts "hold_margins: $tried delay cells on scan links, now [join [lsort -dictionary $summary] {, }]"
+}
+
 proc ::repair_timing_helper {args} {
   lassign [::scan_hold_endpoints] leaf_inputs other_inputs
   set scan_inputs [concat $leaf_inputs $other_inputs]
@@ -119,4 +199,5 @@ proc ::repair_timing_helper {args} {
     sta::unset_path_exceptions -hold -to $others
   }
   set_dont_use $delay_cells
+  ::downsize_scan_delay_cells $leaf_inputs $other_inputs
 }

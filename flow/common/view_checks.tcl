@@ -99,7 +99,7 @@ proc view_ocv_checks {path exact} {
           $path $pin $type $edge $value $check]
       }
       if {$ocv - $check < -0.5} {
-        utl::error FLW 995 [format "view_checks: %s: %s %s %s reads %.2f ps better with OCV than without" \
+        utl::error FLW 997 [format "view_checks: %s: %s %s %s reads %.2f ps better with OCV than without" \
           $path $pin $type $edge [expr {$check - $ocv}]]
       }
       set worst [expr {max($worst, $ocv - $check)}]
