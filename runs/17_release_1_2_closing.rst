@@ -1,0 +1,114 @@
+Release 1.2 closing: clock buffers, OCV in the views, delay cells
+=================================================================
+
+Record 16 left release 1.2 with two listed misses and no single closing
+run: power 0.2% over release 1.1 in the partition and 0.1% at the top, and
+the view comparison reading hold at partition inputs better than flat
+timing beyond its tolerance. This record gives the cause of each, the fix,
+the trials at global route that judged it, and the closing run of commit
+865e083 from a fresh clone.
+
+Clock tree buffers
+------------------
+
+**Cause.** Given no buffer list, the tree builder characterizes one buffer
+and takes it for the root, the wire segments and the leaves:
+
+.. code-block:: text
+
+   [INFO CTS-0050] Root buffer is BUFx24_ASAP7_75t_L.
+   [INFO CTS-0051] Sink buffer is BUFx24_ASAP7_75t_L.
+   [INFO CTS-0049] Characterization buffer is BUFx24_ASAP7_75t_L.
+
+Every one of the 77 gated and free nets of the partition gets its own
+H-tree, so a FIFO word of 32 registers within a few um is driven by five
+BUFx24. The release 1.2 partition held 486 BUFx24 (212 um2, 8% of its
+standard-cell area) and the top 372. The power split of record 16 put the
+partition's clock network at 2.19 mW, more than its registers (1.38 mW) or
+the rest of its logic (1.43 mW).
+
+**Fix.** ``CTS_BUF_LIST = BUFx4f BUFx8 BUFx12f`` (LVT) at both levels. The
+builder then takes BUFx8 for the root and the leaves and BUFx12f for the
+segments. The trials ran from the placed databases of record 16 at 4
+threads. Power is report_power at TT in the workload's activity (sign-off's
+activity of record 16) on global-route parasitics, without the macros'
+assumed 3 mW and 6 mW, so it compares trials and is not sign-off's figure:
+
+======= ========= ============================= ======== ======= ========== ========== ======= ======
+Trial   Level     Buffers                       Setup    Hold    Clock      Total      Slew    Skew
+                                                                 network    (no macro)  TT      TT
+======= ========= ============================= ======== ======= ========== ========== ======= ======
+base    line_pair BUFx24 (record 16)            +1.8     +5.4    2.272 mW   5.118 mW   26.2    214.4
+p1      line_pair BUFx4f, BUFx8, BUFx12f        +15.0    +10.2   1.555 mW   4.394 mW   32.7    79.3
+p2      line_pair BUFx4f, BUFx6f, BUFx8,        +13.6    +10.1   1.710 mW   4.558 mW   24.8    113.2
+                  root BUFx12f
+p3      line_pair BUFx8                         +15.0    +10.0   1.568 mW   4.401 mW   32.7    87.1
+base    txenc     BUFx24 (record 16)            +16.1    +13.2   4.307 mW   12.055 mW  -       -
+q1      txenc     BUFx4f, BUFx8, BUFx12f        +20.1    +14.8   3.545 mW   11.237 mW  -       -
+======= ========= ============================= ======== ======= ========== ========== ======= ======
+
+Setup and hold are the flow's worst slack in ps at global route, slew and
+skew in ps at the registers' clock pins (``clock_report.tcl`` on the
+global-route estimate). p1 took 0.72 mW from the partition, about 1.4% of
+its sign-off power, and 0.82 mW from the top's own logic. The partition's
+cell area fell from 2,637 to 2,502 um2, and the hold buffers at global
+route from 264 to 17, since the skew fell. p1's list went into both
+levels.
+
+OCV in the views' input checks
+------------------------------
+
+**Cause.** ``write_timing_model`` writes every arc at nominal delay. A
+session of the partition's view at SS wrote the same figures with the
+SDC's derates and with every derate at 1 (tbl_data[59]: hold 87.19 and
+59.69 ps, setup -33.96 and -2.18 ps, both times). The top derates a view's
+delay arcs, but not its setup and hold figures, so an input's checks miss
+the 5% on the partition's clock insertion and on the data path to its
+register. The views' sum with derates for tbl_data[59], timed at input
+delay 0 and uncertainty 0, is 110.5 and 85.2 ps for hold. The fall check
+lacks 25.5 ps, about the 25.9 ps by which record 16's comparison read this
+pin better with the views.
+
+**Fix.** ``flow/common/view_checks.tcl`` makes every input check of the
+written view worse by what the derates take from that input's worst slack
+for the check and edge, in the same session. For the partition's views it
+first requires that the nominal sums equal write_timing_model's figures
+within 0.5 ps, and it refused the top's view on that test
+(``rst_core_n setup_rising rise is -429.33 ps in the view and 501.84 ps at
+nominal delay``, since that input is timed by a max delay), so the top's
+views take the correction without the test. On record 16's partition
+database the slow view's checks moved by up to 26.7 ps and the fast view's
+by up to 16.0 ps, and ``compare_views.py`` passed with them:
+
+.. code-block:: text
+
+   compare_views: corner check   pins  tolerance  views - flat  at pin                     over
+   compare_views: SS     setup    684     20.4ps         7.3ps  u_pair1/dtu_credit[0]         0
+   compare_views: SS     hold     684     20.4ps        17.7ps  u_pair2/scan_out[1]           0
+   compare_views: FF     hold     684     12.5ps        11.7ps  u_pair0/out_data[7]           0
+   compare_views: PASS
+
+Delay cells on scan links
+-------------------------
+
+The resizer takes HB4xp67 for every hold repair on a scan link, about
+36 ps at FF, where a link within a leaf needs a few ps. After each repair
+before routing, a delay cell whose output reaches scan inputs alone now
+takes the smallest HB cell that keeps each link at its class margin, setup
+above the setup margin and its edge within 60 ps. In trial p4 (p1 and this
+step) the partition's 404 delay cells on scan links after the tree became
+82 HB1xp67, 131 HB2xp67, 17 HB3xp67 and 174 HB4xp67. Its setup at global
+route read +7.8 ps against +15.0 ps in p1, on tbl_data[19] behind two
+HB4xp67 of the input's functional hold repair, a path that the step does not
+touch. Power moved by 4 uW. At the top (trial q2) 224 of 284 delay cells on
+scan links became smaller ones (180 HB1xp67).
+
+Closing run
+-----------
+
+The closing run is ``make signoff`` from a fresh clone of commit 865e083
+with build/ empty, at the default 8 threads (the partition's sign-off at 4
+beside the top's flow). Nothing is pulled into the clone while it runs. A
+first attempt on 22 December reached the partition's SIGNOFF PASS and the
+top's global route before its machine was replaced, and left no database,
+so the run was started again from a new clone of the same commit.
