@@ -444,3 +444,9 @@ inputs better than flat timing by more than the comparison's tolerance
 (up to 25.9 ps at SS against 20.4 ps, and 15.5 ps at FF against 12.5 ps),
 although each such input holds by at least 34.3 ps flat. Where hold across
 a partition pin matters to you, time the chip flat.
+
+Commits fdc7c66 and 865e083 change the flow at both levels against both
+misses (clock-tree buffers, OCV in the views' input checks, and smaller
+delay cells on scan links). Their closing run, one ``make signoff`` of
+865e083 from a clean clone, has not yet finished, so the figures on this
+page are still those of the run above.

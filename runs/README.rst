@@ -360,3 +360,63 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 3,256.8; 281 hold buffers on SI
      - 16
+   * - trial p1, clock buffers BUFx4f, BUFx8, BUFx12f, from record 16's placement
+     - line_pair
+     - global route
+     - +15.0
+     - 0
+     - +10.2
+     - 0
+     - -
+     - 2,502 (flow); clock network 1.555 mW; 17 hold buffers at global route
+     - 17
+   * - trial p2, BUFx4f, BUFx6f, BUFx8, root BUFx12f
+     - line_pair
+     - global route
+     - +13.6
+     - 0
+     - +10.1
+     - 0
+     - -
+     - clock network 1.710 mW; skew 113.2 ps at TT
+     - 17
+   * - trial p3, BUFx8 only
+     - line_pair
+     - global route
+     - +15.0
+     - 0
+     - +10.0
+     - 0
+     - -
+     - clock network 1.568 mW; skew 87.1 ps at TT
+     - 17
+   * - trial p4, p1 and delay-cell downsizing
+     - line_pair
+     - global route
+     - +7.8
+     - 0
+     - -
+     - 0
+     - -
+     - 404 delay cells on scan links, 174 of them HB4xp67
+     - 17
+   * - trial q1, clock buffers BUFx4f, BUFx8, BUFx12f
+     - txenc
+     - global route
+     - +20.1
+     - 0
+     - +14.8
+     - 0
+     - -
+     - clock network 3.545 mW (4.307 mW with BUFx24)
+     - 17
+   * - trial q2, q1 and delay-cell downsizing
+     - txenc
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 224 of 284 delay cells on scan links made smaller
+     - 17

@@ -19,8 +19,15 @@ drop maps are `runs/line_pair_drop_vdd.png` and `runs/txenc_drop_vdd.png`.
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this section. Its closing run
-(runs/16) gives every figure below. It started as `make signoff` from a
+Release 1.2 is not yet closed. Every figure below comes from the run of
+runs/16, on the databases of commit 77877f8. Commits fdc7c66 and 865e083
+then changed the flow at both levels (clock trees from mid-size buffers,
+OCV in the input checks of the partition's views, the smallest delay cell
+on each scan link), each judged at global route in runs/17, so the
+release's closing run is one `make signoff` of 865e083 from a clean clone.
+That run has not yet finished, and no figure of it is given here.
+
+The run of runs/16 started as `make signoff` from a
 fresh clone of commit 6f73537 with build/ empty, and nothing was pulled
 into it while it ran. In it the partition's ECO left setup at -34.0 ps on
 11 table-write inputs, so the partition's ECO stage gained a second round
@@ -114,7 +121,11 @@ check passes on them but the view comparison (runs/16). What stays open:
   clock network draws 83 uW more, from the 8 macro clock buffers and 72
   leaf buffers that took its clock slew from 58.8 ps to 28.5 ps at TT. The
   top counts each partition at its own run's power, and its own logic
-  draws 0.14 mW less. The miss stands in `signoff/pending`.
+  draws 0.14 mW less. The miss stands in `signoff/pending`. The cause was
+  the tree builder's choice of BUFx24 for every tree buffer at both levels.
+  With BUFx4f, BUFx8 and BUFx12f (commit fdc7c66) the partition's clock
+  network drew 0.72 mW less at global route in trial p1 of runs/17, which
+  is not a sign-off figure.
 * **Views against flat timing, hold.** The comparison fails on hold at
   partition inputs: the views read 136 inputs better than flat timing at SS
   by up to 25.9 ps against a tolerance of 20.4 ps, and 212 at FF by up to
@@ -123,7 +134,11 @@ check passes on them but the view comparison (runs/16). What stays open:
   at FF), but the tolerance, which counts only the derate on the
   partition's clock path, does not cover them. Their cause is not yet
   found. Setup, which release 1.1's views read up to 84.3 ps better than
-  flat, is now within the tolerance at every pin.
+  flat, is now within the tolerance at every pin. runs/17 gives the cause:
+  `write_timing_model` writes the checks at nominal delay, so they lack
+  the OCV derates. With the derates' loss added to each input check
+  (commit fdc7c66), the comparison passed on record 16's databases (worst
+  hold +17.7 ps at SS against 20.4 ps, +11.7 ps at FF against 12.5 ps).
 * **One run.** The closing run is not one `make signoff` of one commit. The
   partition's first ECO round left setup at -34.0 ps, and the second round
   was added and run in a second clone at 77877f8 on the closing run's
@@ -131,7 +146,9 @@ check passes on them but the view comparison (runs/16). What stays open:
   77877f8 has been made.
 * **Delay cells.** The resizer takes one delay cell (HB4xp67) for every
   hold repair, so a scan link that needs a few ps still gets the largest
-  HB cell. Smaller cells were not tried.
+  HB cell. Commit 865e083 takes the smallest HB cell that keeps each link's
+  margin (runs/17, trials p4 and q2). Its logged count covers only the
+  HB2xp67 to HB4xp67 cells it considers, not the HB1xp67 already there.
 * **Partition clock skew.** The FIFO A words spread their registers along
   the FIFO band, and their leaf buffers reach them over up to 69 um, so the
   partition's skew grew from 94.4 ps to 132.6 ps at TT (sign-off reads
