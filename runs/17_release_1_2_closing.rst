@@ -107,8 +107,77 @@ Closing run
 -----------
 
 The closing run is ``make signoff`` from a fresh clone of commit 865e083
-with build/ empty, at the default 8 threads (the partition's sign-off at 4
-beside the top's flow). Nothing is pulled into the clone while it runs. A
-first attempt on 22 December reached the partition's SIGNOFF PASS and the
-top's global route before its machine was replaced, and left no database,
-so the run was started again from a new clone of the same commit.
+with build/ empty, at the default 8 threads (the partition's flow pinned at
+4, its sign-off at 4 beside the top's flow), with the locked limits beside
+the clone. Nothing is pulled into the clone while it runs. Two earlier
+attempts were lost with their machines and left no database: the first
+had reached the partition's SIGNOFF PASS and the top's global route, the
+second the partition's first ECO round. The third started at 19:38 on
+22 December. The top's synthesis, which reads neither the partition's
+views nor its layout, was started by ``make txenc-synth`` in the same
+clone beside the partition's flow, so that ``make signoff`` found it
+built. The partition's figures repeat those of the first attempt.
+
+The partition's first ECO round, against sign-off's extraction of the
+routed partition, swapped 9 cells to another threshold voltage, repaired
+slew and inserted 12 hold buffers (41 nets changed), which took the flow's
+worst slack from +2.5 ps and -2.4 ps (setup, hold) to +13.1 ps and
++11.0 ps. Every one of the 16,048 nets was then routed again, with 0
+violations left. Against a new extraction the second round read setup at
+-16.8 ps, swapped 6 cells to another threshold voltage (+16.1 ps), changed
+no net, and ``eco_swaps.tcl`` made the swaps with every wire in place.
+The partition's views were written from that database about 3 hours 50
+minutes after the start.
+
+.. code-block:: text
+
+   SIGNOFF PASS line_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The recorded run found no locked limits beside it, since ``make signoff``
+ran in a clone whose parent folder held none, so its lock check reads not
+applicable. With the locked limits placed beside the clone,
+``signoff run --release`` on the same database passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS line_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================== ================= =================
+Figure (partition sign-off)     record 16         record 17
+=============================== ================= =================
+verdict                         PASS, 27 passed   PASS, 27 passed
+setup at SS                     +14.4 ps          +9.2 ps
+hold at FF, at SS               +10.1, +38.2 ps   +13.2, +39.0 ps
+clock slew at TT                28.5 ps           32.5 ps
+clock skew                      173.0 ps          88.7 ps
+port skew                       29.5 ps           37.4 ps
+IR drop                         0.38%             0.27%
+power at TT in the workload     51.607 mW         50.917 mW
+placed cells                    16,152            16,029
+cell area                       2,575.7 um2       2,431.0 um2
+wire length                     145,533 um        141,112 um
+=============================== ================= =================
+
+The partition's power is 50.917 mW against release 1.1's 51.501 mW, so
+the partition meets its power target. Its clock network draws 1.518 mW
+(2.19 mW in record 16). ``make line_pair-clock-report`` on sign-off's
+extraction of the final partition:
+
+.. code-block:: text
+
+   clock_report: slow registers 3439, slew at most 39.8 ps, insertion 276.7 to 374.7 ps (mean 336.0), skew 98.1 ps
+   clock_report: typ registers 3439, slew at most 32.5 ps, insertion 199.3 to 268.9 ps (mean 242.2), skew 69.5 ps
+   clock_report: fast registers 3439, slew at most 30.2 ps, insertion 155.9 to 215.0 ps (mean 189.9), skew 59.1 ps
+
+The skew at TT fell from 132.6 ps (record 16) to 69.5 ps, as trial p1 of
+this record had shown at global route with the same buffer list. The worst
+slew at TT (32.5 ps) sits on a FIFO A word's branch, under the 50 ps that
+the partition's tree is designed for.
+
+``runs/line_pair_route.png`` is the final partition of this run, drawn by
+the command of ``make line_pair-picture`` into a scratch folder.
+
+At the time of this record the top's flow is running in the same clone.
+Its figures, the top's sign-off, the project's own checks and the
+before-and-after tables of both levels follow in this section once the run
+has ended.

@@ -420,3 +420,23 @@ every figure here is an estimate.
      - -
      - 224 of 284 delay cells on scan links made smaller
      - 17
+   * - closing run, 865e083, ECO round 1
+     - line_pair
+     - ECO round 1 (flow variant eco1), every net routed again
+     - +13.1 (flow, before routing)
+     - 0
+     - +11.0 (flow, before routing)
+     - 0
+     - 0 router violations
+     - 9 threshold-voltage swaps, 12 hold buffers
+     - 17
+   * - closing run, 865e083, ECO round 2
+     - line_pair
+     - ECO round 2 (6 threshold-voltage swaps), full sign-off, SIGNOFF PASS
+     - +9.2 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,431.0; 408 hold buffers on SI; clock slew 32.5 ps at TT; 50.917 mW
+     - 17

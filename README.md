@@ -25,7 +25,11 @@ then changed the flow at both levels (clock trees from mid-size buffers,
 OCV in the input checks of the partition's views, the smallest delay cell
 on each scan link), each judged at global route in runs/17, so the
 release's closing run is one `make signoff` of 865e083 from a clean clone.
-That run has not yet finished, and no figure of it is given here.
+In that run (runs/17) the partition has ended **SIGNOFF PASS** (27 checks,
+29 with `--release`): setup +9.2 ps at SS, hold +13.2 ps at FF, 50.917 mW
+at TT in the workload against release 1.1's 51.501 mW, clock slew 32.5 ps
+at TT and 408 hold buffers on scan inputs. The top's part of the run has
+not yet ended, and the table below still gives runs/16.
 
 The run of runs/16 started as `make signoff` from a
 fresh clone of commit 6f73537 with build/ empty, and nothing was pulled
