@@ -11,12 +11,12 @@ views are handed over as well, since timing across the hierarchy needs them.
 What is seen at the ports is specified in :doc:`interface`, and the table
 macros are located in :doc:`table_map`.
 
-Release 1.2 is signed off at both levels, with two misses of its own listed
+Release 1.2 is signed off at both levels, with one miss of its own listed
 under `Status`_. Timing, power and IR drop rest on the fakeram models,
 which have a typical view only, so such figures on this page are
 estimates. Every figure on this page comes from the closing run of release
-1.2 (run record *Release 1.2: scan-chain hold, spare cells, the partition's
-clock tree, hierarchy checks*) unless it names another run.
+1.2 (run record *Release 1.2 closing: clock buffers, OCV in the views,
+delay cells*) unless it names another run.
 
 Outlines and layers
 -------------------
@@ -110,11 +110,11 @@ insertion delay of its view:
 ========= ========================= =============================================
 View      Clock path                Insertion delay at SS, FF and TT
 ========= ========================= =============================================
-txenc     clk_core pin to the top's 476 ps, 288 ps and 355 ps
+txenc     clk_core pin to the top's 475 ps, 274 ps and 346 ps
           registers
-txenc     clk_up pin to the         319 ps, 202 ps and 243 ps
+txenc     clk_up pin to the         351 ps, 216 ps and 264 ps
           pass-through registers
-line_pair clk_core pin to the       294 ps, 180 ps and 221 ps
+line_pair clk_core pin to the       314 ps, 178 ps and 227 ps
           partition's registers
 ========= ========================= =============================================
 
@@ -304,15 +304,15 @@ supply budget.
 
 The check assumes 3 mW per table macro and 6 mW per queue macro, as the
 specification does, and the top counts each partition with the current of
-its own run. In the closing run of release 1.2 the partition dropped 0.38%
-on VDD and 0.28% on VSS, and the top 1.36% on VDD and 1.22% on VSS. With
-the partition's own drop added, the two levels take 1.74% and 1.50% of the
+its own run. In the closing run of release 1.2 the partition dropped 0.27%
+on VDD and 0.23% on VSS, and the top 1.34% on VDD and 1.09% on VSS. With
+the partition's own drop added, the two levels take 1.61% and 1.32% of the
 specification's 3%.
 
 Note that the power runs at TT in the workload put more into the macros
 than the check assumes. The eight table macros of a partition draw
-46.6 mW. One copy draws 253.7 mW at TT in the workload, with each partition
-counted at the 51.6 mW of its own run, which makes the figure an estimate.
+46.6 mW. One copy draws 250.0 mW at TT in the workload, with each partition
+counted at the 50.9 mW of its own run, which makes the figure an estimate.
 
 Upstream bus
 ------------
@@ -431,24 +431,12 @@ how a spare flop gets its clock and scan connection.
 Status
 ------
 
-Both levels end SIGNOFF PASS on the databases of release 1.2 and are
-recorded in ``runs/signoff.csv``: line_pair with 27 checks passed, txenc
-with 28. The closing run started as ``make signoff`` from a clean clone of
-commit 6f73537. The partition's ECO then gained a second round, which ran
-with the top's sign-off in a second clone at commit 77877f8 on the closing
-run's routed databases, so no single clean run has rebuilt release 1.2.
-``signoff/pending`` lists two misses of the project's own. The partition
-draws 51.607 mW and the top 253.667 mW at TT in the workload, 0.2% and
-0.1% above release 1.1. And the partition's views read hold at some
-inputs better than flat timing by more than the comparison's tolerance
-(up to 25.9 ps at SS against 20.4 ps, and 15.5 ps at FF against 12.5 ps),
-although each such input holds by at least 34.3 ps flat. Where hold across
-a partition pin matters to you, time the chip flat.
-
-Commits fdc7c66 and 865e083 change the flow at both levels against both
-misses (clock-tree buffers, OCV in the views' input checks, and smaller
-delay cells on scan links). Their closing run, one ``make signoff`` of
-865e083 from a clean clone, has not yet finished, so the figures on this
-page are still those of the run above. In it the partition has ended
-SIGNOFF PASS at 50.917 mW, under release 1.1's 51.501 mW (run record
-*Release 1.2 closing: clock buffers, OCV in the views, delay cells*).
+Both levels end SIGNOFF PASS in one ``make signoff`` of commit 865e083 from
+a clean clone, recorded in ``runs/signoff.csv``: line_pair with 27 checks
+passed, txenc with 29. Every own check of that run passes but one, which
+``signoff/pending`` lists. The partition's views read hold at FF at one
+output, u_pair3/dtu_credit[1], 26.9 ps better than flat timing against a
+tolerance of 9.8 ps, although it holds by 158.0 ps flat. Where hold across
+a partition pin matters to you, time the chip flat. The partition draws
+50.917 mW and the top 250.028 mW at TT in the workload, under release
+1.1's 51.501 mW and 253.390 mW.

@@ -174,10 +174,107 @@ this record had shown at global route with the same buffer list. The worst
 slew at TT (32.5 ps) sits on a FIFO A word's branch, under the 50 ps that
 the partition's tree is designed for.
 
-``runs/line_pair_route.png`` is the final partition of this run, drawn by
-the command of ``make line_pair-picture`` into a scratch folder.
+The top was built in the same clone against those views. Its ECO round,
+against sign-off's extraction of the routed top, found no setup to repair
+and took hold from +4.2 ps to +12.3 ps in the flow with 7 hold buffers
+(14 nets changed). Every one of its 21,208 nets was then routed again,
+with 0 violations left. The run ended at 02:42 on 23 December, about 7 hours after it started.
 
-At the time of this record the top's flow is running in the same clone.
-Its figures, the top's sign-off, the project's own checks and the
-before-and-after tables of both levels follow in this section once the run
-has ended.
+.. code-block:: text
+
+   SIGNOFF PASS txenc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's sign-off ran with the locked limits beside the clone, so its lock check passed. ``signoff run --release`` of the top on the same databases had not ended when this record was written.
+
+=============================== ================= =================
+Figure (top sign-off)           record 16         record 17
+=============================== ================= =================
+verdict                         PASS, 28 passed   PASS, 29 passed
+setup at SS                     +35.1 ps          +43.4 ps
+hold at FF, at SS               +8.5, +30.9 ps    +12.2, +39.1 ps
+clock slew at TT                33.0 ps           29.4 ps
+clock skew                      65.0 ps           70.6 ps
+port skew                       33.1 ps           43.5 ps
+IR drop                         1.36%             1.34%
+power at TT in the workload     253.667 mW        250.028 mW
+placed cells                    20,975            21,071
+cell area                       3,256.8 um2       3,165.2 um2
+wire length                     298,974 um        299,871 um
+=============================== ================= =================
+
+Cells that the flow adds over synthesis, by ``make line_pair-cell-classes``
+and ``make txenc-cell-classes`` on the final databases of this run:
+
+======================= =============== ===============
+Class                   line_pair       txenc
+======================= =============== ===============
+clock tree              880             879
+leaf split              72              5
+port buffers            172             711
+fanout split            294             0
+repair_design           612             3,297
+setup repair            7               1
+hold, scan inputs       408             358
+hold, other             250             1,250
+spares and their ties   259             344
+added, in all           2,954           6,845
+======================= =============== ===============
+
+The partition's 408 delay cells on scan inputs are 100 HB1xp67, 124
+HB2xp67, 29 HB3xp67 and 155 HB4xp67, and the top's 358 are 200 HB1xp67, 67 HB2xp67, 15 HB3xp67, 64 HB4xp67 and 12 BUFx2. Power at TT in the workload,
+by ``make line_pair-power-split`` and ``make txenc-power-split`` against
+sign-off's activity and extraction (macros at the specification's 3 mW and
+6 mW added), before (record 16) and after:
+
+=============== =========== =========== =========== ===========
+Group           line_pair   line_pair   txenc       txenc
+                record 16   record 17   record 16   record 17
+=============== =========== =========== =========== ===========
+macros          46.58 mW    46.57 mW    241.73 mW   238.95 mW
+clock network   2.19 mW     1.52 mW     4.07 mW     3.20 mW
+registers       1.38 mW     1.39 mW     3.60 mW     3.57 mW
+other logic     1.45 mW     1.40 mW     4.27 mW     4.26 mW
+sign-off total  51.61 mW    50.92 mW    253.67 mW   250.03 mW
+=============== =========== =========== =========== ===========
+
+Both levels now meet release 1.1's power (51.501 mW and 253.390 mW), so
+the power row leaves ``signoff/pending``. Every own check of ``make
+signoff`` passed but one: scan shift at both levels (both partition chains,
+all twelve top chains, 17,889 stages) and its cut-chain copies, four-state,
+SLVT (3.47% and 0.00%), channels (12.000 um), the withdrawn shape (none in
+262 files), floorplan, port-register and spare-cell checks (234 and 285
+spares, farthest logic cell 27.2 and 27.8 um) with their bad inputs, latency
+(16 of 16 reads, 8 of 8 selects) and its fault copy, flat timing (func SS
+setup +23.2 ps, FF hold +12.2 ps, no unconstrained endpoint), the cell
+classes and power split with their bad inputs, and the hand-off. The view
+comparison failed:
+
+.. code-block:: text
+
+   compare_views: tolerance at FF: 5% of the latest register insertion 195.5 ps = 9.8 ps
+   compare_views: SS     setup    684     16.6ps         5.6ps  u_pair1/dtu_credit[1]         0
+   compare_views: SS     hold     684     16.6ps        13.9ps  u_pair1/scan_out[1]           0
+   compare_views: FF     hold     684      9.8ps        26.9ps  u_pair3/dtu_credit[1]         1
+   compare_views: FAIL: u_pair3/dtu_credit[1] hold at FF: views 184.9 ps, flat 158.0 ps, 26.9 ps better against 9.8 ps
+
+The input checks, which the OCV correction covers, now pass at SS and FF.
+The one pin over is an output arc, which the correction does not touch,
+and its tolerance shrank with the partition's insertion at FF (250.6 ps in
+record 16). Its cause was not looked into in this run.
+
+``runs/line_pair_route.png`` is the final partition of this run, drawn by
+``make line_pair-picture``, ``runs/txenc_route.png`` the final top, drawn
+by ``make txenc-report TXENC_REPORT_STAGE=6_final`` in flow variant eco,
+and the drop maps come from ``make drop-maps``, all on this run's
+databases.
+
+What was not done or stays open:
+
+* The view comparison's hold miss at u_pair3/dtu_credit[1] at FF, listed
+  in ``signoff/pending``; the make signoff target therefore ended with
+  exit 1.
+* The top's ``signoff run --release`` had not ended when this record was
+  written.
+* The partition's recorded sign-off found no locked limits beside the
+  clone; its ``--release`` run had them and passed lock.
+* The downsizing log counts only HB2xp67 to HB4xp67 candidates.

@@ -440,3 +440,13 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 2,431.0; 408 hold buffers on SI; clock slew 32.5 ps at TT; 50.917 mW
      - 17
+   * - closing run, 865e083
+     - txenc
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +43.4 (sign-off)
+     - 0
+     - +12.2 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,165.2; 358 hold buffers on SI; 250.028 mW
+     - 17
