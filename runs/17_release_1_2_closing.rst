@@ -184,7 +184,9 @@ with 0 violations left. The run ended at 02:42 on 23 December, about 7 hours aft
 
    SIGNOFF PASS txenc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's sign-off ran with the locked limits beside the clone, so its lock check passed. ``signoff run --release`` of the top on the same databases had not ended when this record was written.
+The top's sign-off ran with the locked limits beside the clone, so its lock check passed. ``signoff run --release`` of the top on the same databases passed
+(``SIGNOFF PASS txenc: 30 passed; not applicable: frozen, antenna, rebuilt,
+faults``).
 
 =============================== ================= =================
 Figure (top sign-off)           record 16         record 17
@@ -273,8 +275,6 @@ What was not done or stays open:
 * The view comparison's hold miss at u_pair3/dtu_credit[1] at FF, listed
   in ``signoff/pending``; the make signoff target therefore ended with
   exit 1.
-* The top's ``signoff run --release`` had not ended when this record was
-  written.
 * The partition's recorded sign-off found no locked limits beside the
   clone; its ``--release`` run had them and passed lock.
 * The downsizing log counts only HB2xp67 to HB4xp67 candidates.

@@ -27,9 +27,8 @@ with `--record`, and ran every own check (runs/17). Both levels end
 among them), recorded in `runs/signoff.csv`. Every own check passed but the
 comparison of the partition's views with flat timing, which misses at one
 pin and is listed in `signoff/pending`.
-`signoff run --release` on the same database passed at the partition (29
-checks, lock and record among them). The top's had not ended when this was
-written. The commits after 865e083 change only the documents and the run
+`signoff run --release` on the same databases passed at both levels
+(line_pair 29 checks, txenc 30, lock and record among them). The commits after 865e083 change only the documents and the run
 records.
 
 Release 1.2 removes most scan-chain hold buffers at their cause, adds spare
