@@ -81,7 +81,7 @@ module config_decoder
   logic [8:0]             first_q;
   logic [BURST_BITS-1:0]  words_less_one_q;
   logic [INDEX_BITS-1:0]  index_q;
-  logic [INDEX_BITS-1:0]  last_index_q;
+  logic [BURST_BITS-1:0]  last_pair_q;
   logic [BURST_BITS-1:0]  write_index_q;
   logic [TABLE_BURST-1:0][63:0] buffer;
 
@@ -148,7 +148,7 @@ module config_decoder
   assign consume = head_valid_q && !swap_busy && (state_q != WRITE)
                    && !(state_q == HEADER && tbl_valid_q != '0);
   assign operation = head_data_q[31:28];
-  assign expected_last = index_q == last_index_q;
+  assign expected_last = index_q == {last_pair_q, 1'b1};
 
   // Step through header, payload and discard
   always_comb begin
@@ -242,7 +242,7 @@ module config_decoder
       line_q <= head_data_q[27:25];
       first_q <= head_data_q[24:16];
       words_less_one_q <= head_data_q[BURST_BITS-1:0];
-      last_index_q <= (operation == OP_TABLE) ? {head_data_q[BURST_BITS-1:0], 1'b1} : INDEX_BITS'(1);
+      last_pair_q <= (operation == OP_TABLE) ? head_data_q[BURST_BITS-1:0] : '0;
       index_q <= '0;
     end else if (state_q == PAYLOAD && consume) begin
       index_q <= index_q + 1'b1;
