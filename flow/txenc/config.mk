@@ -45,7 +45,7 @@ export SYNTH_CANONICALIZE_TCL = $(TXENC_DIR)synth_canonicalize.tcl
 
 # floorplan
 # The core follows the partition's outline. Across: two partitions, two
-# 14 um vertical channels (flow/txenc/macros.tcl) and the 101.32 um queue
+# 12 um vertical channels (flow/txenc/macros.tcl) and the 101.32 um queue
 # column (four 20.33 um macros, the 12 um centre gap and two halos between
 # back-to-back macros). Every channel is measured between macro edges, with
 # the halos inside it. Up: two partitions, the 12 um channel and a 7 um port strip
@@ -54,7 +54,7 @@ export SYNTH_CANONICALIZE_TCL = $(TXENC_DIR)synth_canonicalize.tcl
 # M6 straps, which end at the core.
 TXENC_PAIR_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LINE_PAIR_VIEWS)/line_pair.lef 2>/dev/null)
 TXENC_CORE_SIZE := $(shell echo $(TXENC_PAIR_SIZE) | awk '{ \
-  width = 2 * $$1 + 2 * 14 + 101.32; height = 2 * $$2 + 12 + 2 * 7; \
+  width = 2 * $$1 + 2 * 12 + 101.32; height = 2 * $$2 + 12 + 2 * 7; \
   printf "%.3f %.3f", (int(width / 0.054) + 2) * 0.054, (int(height / 0.27) + 1) * 0.27 }')
 ifneq ($(TXENC_PAIR_SIZE),)
 export CORE_AREA = $(shell echo $(TXENC_CORE_SIZE) | awk '{ printf "0.54 0.54 %.3f %.3f", $$1 + 0.54, $$2 + 0.54 }')

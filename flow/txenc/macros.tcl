@@ -10,10 +10,6 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set middle_y [expr {($core_ly + $core_uy) / 2.0}]
 
 set channel 12.0
-# The vertical channels are 14 um, over the specification's 12 um. At 12 um
-# the top's global routing overflowed in the horizontal channel beside the
-# east partitions in three placements (record 18).
-set vertical_channel 14.0
 set halo 2.0
 set queue_gap 12.0
 
@@ -85,8 +81,8 @@ puts [format "queue macros %.3f to %.3f, %.3f um wide" $column_lx $column_ux [ex
 # edge as between the partition rows, so both macros' halos lie inside the
 # channel. West copies face their pins east (R0), east copies are mirrored
 # to face west.
-set west_x [expr {$column_lx - $vertical_channel - $pair_width}]
-set east_x [expr {$column_ux + $vertical_channel}]
+set west_x [expr {$column_lx - $channel - $pair_width}]
+set east_x [expr {$column_ux + $channel}]
 if {$west_x < $core_lx - 0.001 || $east_x + $pair_width > $core_ux + 0.001} {
     utl::error FLW 904 "the core is too narrow for the partitions, the channels and the column"
 }
