@@ -249,11 +249,11 @@ laid out again. F3 stays open.
        channel was measured between macro edges at 12 um.
      - medium
      - Every channel is measured between macro edges with both halos inside
-       it, so the checks now read 14 um and fail. Partitions 12 um from the
-       outer queue macros made the top's global routing overflow in three
-       placements, so the vertical channels stay at 14 um as a listed miss.
-     - ``make check-channels`` and ``make txenc-check-floorplan``, each with
-       its failing 14 um layout; run record 18
+       it. Three placements with partitions 12 um from the outer queue
+       macros overflowed; a fourth, of the netlist with the decoder fix,
+       routed with no overflow, and the top is laid out with 12 um channels.
+     - ``make check-channels`` and ``make txenc-check-floorplan`` pass on the
+       12 um layout and fail on their 14 um layouts; run record 19
 
 
 Coverage in the closing run
@@ -349,9 +349,10 @@ clone, on model files unchanged since the freeze.
      - no run covers a document; the plan was not reviewed again
      - not run
 
-In the runs of record 18 (the layout of release 1.3) every bench run named
-above, trellis_injection among them, passed in ``bench`` and ``gatesim`` of
-both levels, and the ``ir`` check read 0.42% in the partition and 1.34% at
-the top. F1 and F2 pass there. F3 stays open, and the top's ``rtl`` check
-failed in that run (``signoff/pending``). The Murphi models did not run
-again, since no model file changed.
+In the ``make signoff`` run of record 19 (the layout of release 1.3)
+every bench run named above, trellis_injection among them, passed in
+``bench`` at both levels and in ``gatesim`` of the partition. The top's
+``gatesim`` failed from one random start, on a partition assertion armed by
+a power-up reset pulse (``signoff/pending``). The ``ir`` check read 0.42% in
+the partition and 1.32% at the top. F1, F2 and F3 pass there. The Murphi
+models did not run again, since no model file changed.

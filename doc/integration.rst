@@ -25,7 +25,7 @@ Outlines and layers
 Level     Die                   Core inset   Signal layers  Supply pins
 ========= ===================== ============ ============== =============
 line_pair 108.54 um x 108.54 um 1.08 um      M1 to M6       M6 straps
-txenc     347.54 um x 244.35 um 0.54 um      M1 to M7       M9 straps
+txenc     343.55 um x 244.35 um 0.54 um      M1 to M7       M9 straps
 ========= ===================== ============ ============== =============
 
 The partition's side is set in ``flow/line_pair/config.mk`` so that standard
@@ -33,14 +33,12 @@ cells fill 54% of the core outside the macros and their halos at the
 floorplan. With scan flops in place this measured 53.50% in the closing
 run. ``flow/txenc/config.mk`` derives the
 top's core from the partition's LEF. Across it holds two partitions, two
-14-um vertical channels and the 101.32-um queue column, and up it holds two
+12-um vertical channels and the 101.32-um queue column, and up it holds two
 partitions, the 12-um channel between the rows and a 7-um port strip at each
 end. Every channel is measured between the edges of the macros on either
-side, with both 2-um halos inside it. The vertical channels are 2 um over
-the specification's 12 um, a listed miss (:doc:`plan`, section Floorplan).
-Both sums are rounded up to whole sites and rows, and the die adds 0.54 um
-all round. The result is 347.54 um x 244.35 um (1.42:1), which the plan
-rounds to 347.5 um x 244.4 um.
+side, with both 2-um halos inside it. Both sums are rounded up to whole sites and rows, and the die adds 0.54 um
+all round. The result is 343.55 um x 244.35 um (1.41:1), which the plan
+rounds to 343.5 um x 244.4 um.
 
 M8 and M9 carry the power grid only. Over a partition the top routes only on
 M7.
@@ -113,16 +111,16 @@ insertion delay of its view:
 ========= ========================= =============================================
 View      Clock path                Insertion delay at SS, FF and TT
 ========= ========================= =============================================
-txenc     clk_core pin to the top's 474 ps, 272 ps and 345 ps
+txenc     clk_core pin to the top's 459 ps, 265 ps and 335 ps
           registers
-txenc     clk_up pin to the         335 ps, 199 ps and 247 ps
+txenc     clk_up pin to the         368 ps, 223 ps and 274 ps
           pass-through registers
 line_pair clk_core pin to the       304 ps, 173 ps and 220 ps
           partition's registers
 ========= ========================= =============================================
 
 These are the mean clock arrivals at the registers that the sign-off runs
-of both levels measured in run record 18, at SS, FF and TT in that order,
+of both levels measured in run record 19, at SS, FF and TT in that order,
 with the driver of the SDC at the clock pin. They rest on the fakeram
 models and are estimates. Inside txenc each partition's clock pin is fed
 from the clk_core pin through a buffer and repeaters of its own, balanced
@@ -309,14 +307,14 @@ supply budget.
 
 The check assumes 3 mW per table macro and 6 mW per queue macro, as the
 specification does, and the top counts each partition with the current of
-its own run. In run record 18 the partition dropped 0.42% on VDD and 0.23%
-on VSS, and the top 1.34% on VDD and 1.09% on VSS. With the partition's own
-drop added, the two levels take 1.76% and 1.32% of the specification's 3%.
+its own run. In run record 19 the partition dropped 0.42% on VDD and 0.23%
+on VSS, and the top 1.32% on VDD and 1.24% on VSS. With the partition's own
+drop added, the two levels take 1.74% and 1.47% of the specification's 3%.
 
 Note that the power runs at TT in the workload put more into the macros
 than the check assumes. The eight table macros of a partition draw
-46.6 mW. One copy draws 250.0 mW at TT in the workload, with each partition
-counted at the 50.9 mW of its own run, which makes the figure an estimate.
+46.6 mW. One copy draws 249.7 mW at TT in the workload, with each partition
+counted at the 50.8 mW of its own run, which makes the figure an estimate.
 
 Upstream bus
 ------------
@@ -329,7 +327,7 @@ spread along the channel, and each stage-2 register lies within 100 um of
 its east pin. Inside the block the
 bus runs on M4 and M6 in the channel, spreads over an M6 band of at least
 24 um over the queue column and jogs on M5 (:doc:`plan`, section
-Pass-through routing). The top's channels measured 14.000 um beside the
+Pass-through routing). The top's channels measured 12.000 um beside the
 column and 11.988 um between the partition rows, each between macro edges.
 
 You bring the bus to the west pins on M4 and M6 in turn, and take it from
@@ -342,7 +340,7 @@ Keep-outs
 ---------
 
 Inside the block each macro has a 2-um halo at both levels, the top's
-channels are 14 um wide beside the column and 12 um between the partition
+channels are 12 um wide beside the column and between the partition
 rows, and the port strips at the north and south ends are
 7 um deep. None of these concerns the chip, which sees only the abstract.
 
@@ -437,11 +435,12 @@ Status
 ------
 
 The partition ends SIGNOFF PASS (28 checks) and the top SIGNOFF FAIL with
-28 checks passed, in run record 18, recorded in ``runs/signoff.csv``. The
-top fails only ``rtl``: its final netlist does not match the RTL register
-by register behind the configuration decoder, while the netlists pass the
-bench and the comparison with the synthesized netlist. The top's vertical
-channels are 14 um, 2 um over the specification's limit. Both misses stand
-in ``signoff/pending``. The partition's views now read every crossing
-within the tolerance of flat timing. The partition draws 50.811 mW and the
-top 249.592 mW at TT in the workload.
+28 checks passed, in the ``make signoff`` run of record 19 from a clean
+checkout, recorded in ``runs/signoff.csv``. The top fails only ``gatesim``,
+in the bench runs from one random start, where a partition's assertions
+armed on a reset pulse that the reset hops produce at power-up. The
+partition's views read every crossing within the tolerance of flat timing
+but one, setup at SS at u_pair0/sts_copy_done, which they read 46.6 ps
+better, with over 600 ps of slack either way. Both misses stand in
+``signoff/pending``. Every channel of the top is at most 12 um. The
+partition draws 50.811 mW and the top 249.671 mW at TT in the workload.

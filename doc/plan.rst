@@ -102,17 +102,13 @@ Floorplan
     +----------------+--+---------------------+--+----------------+
                 south: pre_valid, pre_ready, pre_data
 
-The die is 347.5 um x 244.4 um (1.42:1). The widths add up as 108.54 + 14 +
-101.32 + 14 + 108.54 um, and the heights as 108.54 + 12 + 108.54 um with 7 um
+The die is 343.5 um x 244.4 um (1.41:1). The widths add up as 108.54 + 12 +
+101.32 + 12 + 108.54 um, and the heights as 108.54 + 12 + 108.54 um with 7 um
 at the north and south edges for the port strips, each rounded up to whole
 sites and rows, with 0.54 um between die and core. The flow derives the core
 from the partition's LEF. Channels are measured between the edges of the
 macros on either side, so the 2-um halos of both lie inside each channel.
-The horizontal channel is 12 um wide, the specification's limit. The two
-vertical channels are 14 um wide, 2 um over that limit: with 12 um, the
-top's global routing overflowed in the horizontal channel beside the east
-partitions in three different placements (run record 18), and the miss is
-listed as open. The plan first drew 117-um
+Every channel is 12 um wide, the specification's limit. The plan first drew 117-um
 partitions in a 364 um x 260 um die, but at 117 um the partition's cells
 filled only 25% of the free core.
 

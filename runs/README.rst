@@ -500,3 +500,33 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 3,130.6; 348 hold buffers on SI; 249.592 mW
      - 18
+   * - top trial, 12 um channels, ae95e7c RTL
+     - txenc
+     - detailed route
+     - +19.6 (global route)
+     - 0
+     - +20.0 (global route)
+     - 0 (6 extra iterations)
+     - 0 router violations
+     - -
+     - 19
+   * - make signoff, 3063ac5
+     - line_pair
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +10.5 (sign-off)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,419.3; 420 hold buffers on SI; 50.811 mW
+     - 19
+   * - make signoff, 3063ac5, 12 um channels
+     - txenc
+     - ECO (flow variant eco), full sign-off, SIGNOFF FAIL (gatesim)
+     - +5.8 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,130.4; 325 hold buffers on SI; 249.671 mW
+     - 19

@@ -21,17 +21,17 @@ drop maps are `runs/line_pair_drop_vdd.png` and `runs/txenc_drop_vdd.png`.
 
 Release 1.3 corrects the trellis next state to the 16-state code of ITU-T
 G.9701, lets the word sent at the edge after an injection packet take its
-mask, measures every channel of the top between macro edges, and writes
-the partition's fast view with its outputs at their earliest arrival. Both
-levels were laid out again (runs/18), the ECO stages of both included, and
-the sign-off command ran at each level with `--record`.
+mask, measures every channel of the top between macro edges and narrows the
+vertical channels to 12 um, and keeps the configuration decoder's registers
+matched to the RTL. `make signoff` ran from a clean checkout of commit
+3063ac5, which rebuilt both levels to GDS with their ECO stages and ran the
+sign-off command at each level with `--record` (runs/19).
 
 **It is not signed off.** line_pair ends **SIGNOFF PASS** (28 checks).
-txenc ends SIGNOFF FAIL with 28 checks passed and one failed, `rtl`, which
-`signoff/pending` lists. The two levels were built with the make targets
-that `make signoff` runs, stage by stage, in clones moved forward between
-stages and with the top's floorplan decided while the partition was done.
-One `make signoff` from a clean checkout of the final commit has not run.
+txenc ends SIGNOFF FAIL with 28 checks passed and one failed, `gatesim`,
+from one random start. Of the project's own checks only the view
+comparison fails. `signoff/pending` lists both, and the section below gives
+their causes.
 
 ECO scripts and patches: the ECO stages of both levels (`flow/common/eco.tcl`,
 `eco_swaps.tcl`) are part of the flow and ran again on the new layout. No
@@ -41,77 +41,81 @@ runs/17) stays buildable from its commit.
 ## Targets and results
 
 Figures rest on the fakeram models, which have a typical view only, so
-timing, power and IR drop are estimates. Each figure comes from the runs of
-record 18 unless the row names another.
+timing, power and IR drop are estimates. Each figure comes from the
+`make signoff` run of record 19 (commit 3063ac5) unless the row names
+another.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| clk_core setup at SS | 1.000 ns, WNS >= 0 | partition +10.5 ps; top +40.3 ps | runs/18, sign-off |
-| Hold at SS and FF | >= 0 | partition +12.5 ps (FF), +25.5 ps (SS); top +12.0 ps (FF), +31.8 ps (SS) | runs/18, sign-off |
-| clk_up | 800 MHz, port registers within 5% of the period | port skew clk_up 25.6 ps at SS against 62.5 ps; budgets met | runs/18, sign-off |
+| clk_core setup at SS | 1.000 ns, WNS >= 0 | partition +10.5 ps; top +5.8 ps | runs/19, sign-off |
+| Hold at SS and FF | >= 0 | partition +12.5 ps (FF), +25.5 ps (SS); top +7.8 ps (FF), +23.1 ps (SS) | runs/19, sign-off |
+| clk_up | 800 MHz, port registers within 5% of the period | port skew clk_up 23.9 ps at SS against 62.5 ps; budgets met | runs/19, sign-off |
 | Throughput | symbol_cycles <= 4,160 | 4,119 | bench workload run of both sign-off runs |
-| Table read latency | 3 cycles | 3 cycles on the RTL and on both routed netlists (16 of 16 reads at the top) | make latency-check |
-| Swap latency | 3 cycles, symbol register to table select | 3 cycles on the RTL and on both routed netlists (8 of 8 selects) | make latency-check |
+| Table read latency | 3 cycles | 3 cycles on the RTL and on both routed netlists (16 of 16 reads at the top) | make latency-check, runs/19 |
+| Swap latency | 3 cycles, symbol register to table select | 3 cycles on the RTL and on both routed netlists (8 of 8 selects) | make latency-check, runs/19 |
 | Withdrawn 256x128 shape | in no netlist, DEF, view or floorplan script | none in 324 files | make withdrawn-check |
 | Partition utilization | 54% at the floorplan | 53.50% at 108.54 um square (runs/17; the partition's floorplan is unchanged) | make line_pair-utilization |
-| Top channels | <= 12 um | **missed**: 14.000 um beside the column, 11.988 um between the partition rows, each between macro edges; listed in `signoff/pending` | make check-channels |
-| Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 84,922 um2 (347.5 x 244.4 um, 1.42:1) | runs/18 (goals pass at both levels) |
-| SLVT share | <= 25% of cells | partition 4.56% (5.19% without tap cells), top 0.00% | make check-slvt |
-| Port-register skew | within 5% of the period | partition 34.2 ps; top clk_core 36.9 ps, clk_up 25.6 ps | runs/18, sign-off |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.42% (VDD) and 0.23% (VSS); top 1.34% and 1.09% with the partitions' current; 1.76% and 1.32% in all | runs/18, sign-off |
-| DRC, LVS | clean | both pass at both levels | runs/18, sign-off |
-| Clock slew | 60 ps at TT; the partition's tree to 50 ps | partition 42.1 ps; top 27.4 ps | runs/18, sign-off |
-| Hold buffers on scan inputs | at most 500 at each level | partition 420; top 348 | make line_pair-cell-classes, make txenc-cell-classes |
-| Power at TT in the workload | at or under 1.1's 51.5 mW and 253.4 mW | partition 50.811 mW; top 249.592 mW | runs/18, sign-off |
-| Spare cells | about 1.5% of the placed cells, no logic cell more than about 30 um from a cluster | partition 236 with 27 tie cells (1.66%); top 276 with 59 (1.59%) | make line_pair-check-spares, make txenc-check-spares |
-| Scan | full scan, chains flushed | partition: both chains pass (3,439 stages); top: all twelve chains pass (17,889 stages); each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check |
-| Four-state reset | no control output unknown | passes at both levels | make check-fourstate |
-| Flat timing | setup and hold in func and shift at SS and FF, no unconstrained endpoint | func SS setup +26.1 ps, hold +25.6 ps; func FF hold +12.0 ps; shift SS hold +25.6 ps; shift FF hold +12.0 ps; no unconstrained endpoint (93 tied clock pins of spare flops noted) | make check-flat-timing |
-| Views against flat timing | no crossing read better by more than the tolerance | passes: SS setup 5.2 ps against 17.2 ps, SS hold 15.9 ps against 17.2 ps, FF hold 2.3 ps against 9.8 ps | make handoff-compare |
-| RTL against the final netlist | proved or matched | partition passes; **top fails** (`rtl`, the configuration decoder's state registers), listed in `signoff/pending` | runs/18, sign-off |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2% | runs/18, sign-off |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 100% and 85% | runs/18, sign-off |
+| Top channels | <= 12 um | 12.000 um beside the column, 11.988 um between the partition rows, each between macro edges | make check-channels, runs/19 |
+| Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 83,946 um2 (343.5 x 244.4 um, 1.41:1) | runs/19 (goals pass at both levels) |
+| SLVT share | <= 25% of cells | partition 4.56%, top 0.00% | make check-slvt, runs/19 |
+| Port-register skew | within 5% of the period | partition 34.2 ps; top clk_core 24.4 ps, clk_up 23.9 ps | runs/19, sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.42% (VDD) and 0.23% (VSS); top 1.32% and 1.24% with the partitions' current; 1.74% and 1.47% in all | runs/19, sign-off |
+| DRC, LVS | clean | both pass at both levels | runs/19, sign-off |
+| Clock slew | 60 ps at TT; the partition's tree to 50 ps | partition 42.1 ps; top 57.0 ps | runs/19, sign-off |
+| Hold buffers on scan inputs | at most 500 at each level | partition 420; top 325 | make line_pair-cell-classes, make txenc-cell-classes, runs/19 |
+| Power at TT in the workload | at or under 1.1's 51.5 mW and 253.4 mW | partition 50.811 mW; top 249.671 mW | runs/19, sign-off |
+| Spare cells | about 1.5% of the placed cells, no logic cell more than about 30 um from a cluster | partition 236 with 27 tie cells (1.66%); top 281 with 59 (1.60%) | make line_pair-check-spares, make txenc-check-spares, runs/19 |
+| Scan | full scan, chains flushed | partition: both chains pass (3,439 stages); top: all twelve chains pass (17,889 stages); each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check, runs/19 |
+| Four-state reset | no control output unknown | passes at both levels | make check-fourstate, runs/19 |
+| Flat timing | setup and hold in func and shift at SS and FF, no unconstrained endpoint | func SS setup +5.8 ps, hold +23.1 ps; func FF hold +7.8 ps; shift SS hold +23.1 ps; no unconstrained endpoint (93 tied clock pins of spare flops noted) | make check-flat-timing, runs/19 |
+| Views against flat timing | no crossing read better by more than the tolerance | **fails** at one pin: SS setup at u_pair0/sts_copy_done 46.6 ps against 17.2 ps; SS hold 15.5 ps against 17.2 ps, FF hold 1.9 ps against 9.8 ps; listed in `signoff/pending` | make handoff-compare, runs/19 |
+| RTL against the final netlist | proved or matched | passes at both levels | runs/19, sign-off |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2% | runs/19, sign-off |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 100% and 85% | runs/19, sign-off |
 
 ## Cells, area and power against release 1.2
 
 | Figure | line_pair 1.2 | line_pair 1.3 | txenc 1.2 | txenc 1.3 |
 |---|---|---|---|---|
-| placed cells (sign-off) | 16,029 | 15,989 | 21,071 | 20,778 |
-| cell area (sign-off) | 2,431.0 um2 | 2,419.3 um2 | 3,165.2 um2 | 3,130.6 um2 |
-| hold buffers on scan inputs | 408 | 420 | 358 | 348 |
-| power in all | 50.92 mW | 50.81 mW | 250.03 mW | 249.59 mW |
+| placed cells (sign-off) | 16,029 | 15,989 | 21,071 | 21,355 |
+| cell area (sign-off) | 2,431.0 um2 | 2,419.3 um2 | 3,165.2 um2 | 3,130.4 um2 |
+| hold buffers on scan inputs | 408 | 420 | 358 | 325 |
+| power in all | 50.92 mW | 50.81 mW | 250.03 mW | 249.67 mW |
 
-Release 1.2's figures come from runs/17, release 1.3's from runs/18. The
+Release 1.2's figures come from runs/17, release 1.3's from runs/19. The
 top counts each partition at the 50.81 mW of the partition's own sign-off
 run.
 
 ## What is closed and what is open
 
-The partition passes sign-off. What stays open:
+The partition passes sign-off, and the top passes every check of the
+sign-off command but one. What stays open:
 
-* **RTL against the top's final netlist.** The top's `rtl` check matches
-  the final netlist with the RTL register by register. Behind the
-  configuration decoder 117 of 4,119 registers and the partitions'
-  tbl_valid inputs differ, because the decoder's 2-bit state register and
-  last_index_q[0] find no partner among the netlist's four state flops and
-  two unnamed flops. `equiv` (final against synthesized netlist), the bench
-  on the RTL, `gatesim` on both netlists and the latency check on the
-  routed netlist pass. The fix to try is to keep the flops' names through
-  synthesis, which needs a new layout of the top.
-* **Vertical channels of the top.** They are 14 um between macro edges,
-  against the specification's 12 um. At 12 um the top's global routing
-  overflowed in the horizontal channel beside the east partitions in three
-  placements (228, 480 and over 2,000 overflows, runs/18).
-  `make check-channels` and `make txenc-check-floorplan` fail on them.
+* **Gate simulation of the top from one random start.** From seed 3 every
+  bench run on the top's final netlist stops at 5 ns on a_credit_bound in
+  u_pair0's output buffer. Each unit arms its assertions at the first
+  cycle of reset it sees, and the reset hops' own flops start from
+  arbitrary values, so u_pair0 saw one cycle of reset, left it for three
+  and took a credit from the merger's arbitrary state. Arming after eight
+  consecutive cycles of reset passed every run on this netlist in
+  simulation. It changes the mapped netlists of both levels, so it needs a
+  new layout of both, which has not been signed off.
+* **View against flat timing at one pin.** The views read setup at SS at
+  u_pair0/sts_copy_done 46.6 ps better than flat timing (649.7 against
+  603.1 ps of slack). Every other pin lies within the tolerance. The cause
+  is not found, and the slack leaves no timing risk at that pin.
+* **Routing margin of the 12 um channels.** Global routing of the top
+  needed six extra iterations to clear its overflow. Three placements of
+  record 18's netlist, one flop larger, overflowed at 12 um (runs/18).
 * **Slow view outputs.** The slow view keeps write_timing_model's
   clock-to-output arcs, which lie near the latest arrival, and the top
   reads them for hold at SS too. The view comparison reads hold at SS up to
-  15.9 ps better than flat timing, inside its 17.2 ps tolerance.
+  15.5 ps better than flat timing, inside its 17.2 ps tolerance.
 * **Delay cells.** The downsizing step's logged count covers only the
   HB2xp67 to HB4xp67 cells it considers, not the HB1xp67 already there.
 * **IR model.** The ir check draws each partition's current at the middle
   of its supply pins, and the top's M7 pairs stand over those points, so
-  the top's real drop over the partitions is likely lower than the 1.34%
+  the top's real drop over the partitions is likely lower than the 1.32%
   read. No check of this project measures it.
 * **Top views.** The top's own Liberty views are written at a sharp input
   edge, and their input checks take the OCV correction without the test
@@ -121,10 +125,11 @@ The partition passes sign-off. What stays open:
 
 **RTL freeze.** The RTL was frozen at commit 712b5da, which added the scan
 pipeline of the partition chains. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, given in its commit message. Two
-files changed since, each with a failing bench run: `trellis_encoder.sv`
-(the trellis next state) and `replay_queue.sv` (the injection mask of a word
-sent at the edge after the packet). The testbench is locked.
+from a report, a review or a failing test, given in its commit message.
+Three files changed since: `trellis_encoder.sv` (the trellis next state)
+and `replay_queue.sv` (the injection mask of a word sent at the edge after
+the packet), each with a failing bench run, and `config_decoder.sv` (the
+last payload index), with the failing `rtl` check. The testbench is locked.
 
 ## Layout of the repository
 
@@ -164,10 +169,11 @@ package that the project uses was served by name, so none was replaced.
     make model               # Murphi models, outside CI
     bash .ci/run             # the CI run, which is the project's test command
 
-`make signoff` runs outside CI. In runs/18 the partition took 1 hour 21
-minutes from a clean clone to its views with routing at 12 threads, its
-sign-off 9 minutes, and the top about 66 minutes from synthesis to the end
-of its ECO stage and 13 minutes of sign-off, on 15 cores.
+`make signoff` runs outside CI. In runs/19 it took 2 hours 50 minutes from
+a clean clone on 15 cores, with other runs beside it: the partition about
+55 minutes to its views, with routing at 12 threads, and the top about 60
+minutes to the end of its ECO stage, the sign-off runs and the project's
+checks the rest.
 `bash .ci/run` takes about 10 minutes. It installs what it needs, runs the
 reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels side by side, the
