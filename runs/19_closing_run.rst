@@ -145,9 +145,20 @@ spare cells, the cell classes, the power split and the hand-off.
    compare_views: FF     hold     684      9.8ps         1.9ps  u_pair0/out_data[24]          0
    compare_views: FAIL: u_pair0/sts_copy_done setup at SS: views 649.7 ps, flat 603.1 ps, 46.6 ps better against 17.2 ps
 
-The same pin of u_pair1 reads 4.9 ps apart. Its cause is not found, and
-both readings leave over 600 ps of slack. Both misses stand in
-``signoff/pending``.
+The same pin of u_pair1 reads 4.9 ps apart. A session of its own with the
+partition's abstract views, which the top's flow and sign-off read, gives
+u_pair0/sts_copy_done 578.4 ps of slack, 24.7 ps worse than flat timing.
+The hand-off view's clock-to-output arc at that pin lies 27.5 ps below the
+abstract view's at every load:
+
+.. code-block:: text
+
+   abstract  cell_rise  447.15427,451.39804,459.08167,473.89465,503.26111,561.88019,678.98700
+   hand-off  cell_rise  419.65164,423.89548,431.57904,446.39203,475.75854,534.37769,651.48438
+
+So the hand-off views are written differently from the abstract's at this
+output, which the hand-off check reads. Why was not found. Every reading
+leaves over 570 ps of slack. Both misses stand in ``signoff/pending``.
 
 The arming change is on branch ``arming`` (commit 97cd44f). Its bench,
 coverage and mutants pass at both levels, and its ``make signoff`` run from a

@@ -102,8 +102,12 @@ sign-off command but one. What stays open:
   new layout of both, which has not been signed off.
 * **View against flat timing at one pin.** The views read setup at SS at
   u_pair0/sts_copy_done 46.6 ps better than flat timing (649.7 against
-  603.1 ps of slack). Every other pin lies within the tolerance. The cause
-  is not found, and the slack leaves no timing risk at that pin.
+  603.1 ps of slack). Every other pin lies within the tolerance. The
+  abstract views, which the top's flow and sign-off read, give that pin
+  24.7 ps less than flat timing, and the hand-off view's arc there lies
+  27.5 ps below the abstract's, so the hand-off views are written
+  differently at that output. Why is not found, and over 570 ps of slack
+  leaves no timing risk at that pin.
 * **Routing margin of the 12 um channels.** Global routing of the top
   needed six extra iterations to clear its overflow. Three placements of
   record 18's netlist, one flop larger, overflowed at 12 um (runs/18).
