@@ -252,6 +252,8 @@ laid out again. F3 stays open.
        it. Three placements with partitions 12 um from the outer queue
        macros overflowed; a fourth, of the netlist with the decoder fix,
        routed with no overflow, and the top is laid out with 12 um channels.
+       The margin is small: a netlist of the same logic mapped differently
+       overflowed.
      - ``make check-channels`` and ``make txenc-check-floorplan`` pass on the
        12 um layout and fail on their 14 um layouts; run record 19
 

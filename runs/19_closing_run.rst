@@ -161,12 +161,26 @@ output, which the hand-off check reads. Why was not found. Every reading
 leaves over 570 ps of slack. Both misses stand in ``signoff/pending``.
 
 The arming change is on branch ``arming`` (commit 97cd44f). Its bench,
-coverage and mutants pass at both levels, and its ``make signoff`` run from a
-clean clone had reached the partition's ECO stage when this record was
-written, so it has not landed.
+coverage and mutants pass at both levels, and CI passed on it. Its
+``make signoff`` run from a clean clone gave the partition SIGNOFF PASS (28
+checks, setup +14.6 ps, hold +11.1 ps at FF, 50.858 mW), but the top's
+global routing at 12 um failed:
+
+.. code-block:: text
+
+   M2              656993        154970           23.59%             4 /  0 / 2231
+   M3              820914        240724           29.32%             0 /  4 / 2733
+   Total          4081975        741391           18.16%            14 /  8 / 5623
+   Error: global_route.tcl, 121 GRT-0116
+
+The logic of that top is the same as the landed one, and only its mapped
+netlist differs, so the 12 um channels route for the landed netlist alone.
+Where the overflow lies was not analysed. The change has not landed, and
+the ``gatesim`` miss stays listed.
 
 What was not run
 ----------------
 
 * ``make model``, since no model file changed.
-* A sign-off of a layout with the arming change.
+* A sign-off of the top with the arming change, whose global routing failed.
+* An analysis of that overflow.

@@ -530,3 +530,23 @@ every figure here is an estimate.
      - 0 router violations, drc pass
      - 3,130.4; 325 hold buffers on SI; 249.671 mW
      - 19
+   * - make signoff, 97cd44f (arming change, not landed)
+     - line_pair
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +14.6 (sign-off)
+     - 0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,448.2; 50.858 mW
+     - 19
+   * - make signoff, 97cd44f (arming change, not landed)
+     - txenc
+     - global route, failed (GRT-0116)
+     - -
+     - -
+     - -
+     - 5,623
+     - -
+     - -
+     - 19

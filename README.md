@@ -99,7 +99,8 @@ sign-off command but one. What stays open:
   and took a credit from the merger's arbitrary state. Arming after eight
   consecutive cycles of reset passed every run on this netlist in
   simulation. It changes the mapped netlists of both levels, so it needs a
-  new layout of both, which has not been signed off.
+  new layout of both. Its partition reached SIGNOFF PASS, but its top
+  overflowed in global routing at 12 um, so it has not landed.
 * **View against flat timing at one pin.** The views read setup at SS at
   u_pair0/sts_copy_done 46.6 ps better than flat timing (649.7 against
   603.1 ps of slack). Every other pin lies within the tolerance. The
@@ -110,7 +111,11 @@ sign-off command but one. What stays open:
   leaves no timing risk at that pin.
 * **Routing margin of the 12 um channels.** Global routing of the top
   needed six extra iterations to clear its overflow. Three placements of
-  record 18's netlist, one flop larger, overflowed at 12 um (runs/18).
+  record 18's netlist, one flop larger, overflowed at 12 um (runs/18), and
+  so did the top of the arming change below, whose logic is the same but
+  whose mapped netlist differs (5,623 overflows, GRT-0116, runs/19). The
+  12 um floorplan routes for this netlist only, and the next change of the
+  top's RTL needs another look at the channels.
 * **Slow view outputs.** The slow view keeps write_timing_model's
   clock-to-output arcs, which lie near the latest arrival, and the top
   reads them for hold at SS too. The view comparison reads hold at SS up to
