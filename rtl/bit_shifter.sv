@@ -172,8 +172,8 @@ module bit_shifter (
   always @(posedge clk) begin
     if (checking && !reset) begin
       for (int line = 0; line < 2; line++) begin
-        a_held_range: assert (held[line] != 2'd3);
-        a_empty_pointer: assert ((held[line] != 2'd0) || (pointer[line] == 5'd0));
+        a_held_range: assert (!line_pair.checks_armed || held[line] != 2'd3);
+        a_empty_pointer: assert (!line_pair.checks_armed || (held[line] != 2'd0) || (pointer[line] == 5'd0));
       end
     end
   end

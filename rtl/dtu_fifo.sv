@@ -89,8 +89,8 @@ module dtu_fifo
   // Check the credit protocol
   always @(posedge clk) begin
     if (checking && !reset) begin
-      a_no_overflow: assert (!write_valid || (count != (POINTER_BITS+1)'(DEPTH)));
-      a_no_underflow: assert (!read || nonempty);
+      a_no_overflow: assert (!line_pair.checks_armed || !write_valid || (count != (POINTER_BITS+1)'(DEPTH)));
+      a_no_underflow: assert (!line_pair.checks_armed || !read || nonempty);
     end
   end
 

@@ -332,18 +332,28 @@ module line_pair
   assign scan_unused = ^{scan_in, test_mode};
   assign scan_out = '0;
 
-  // Check assertions only after a reset, since the state before it is arbitrary
-  logic checking = 1'b0;
+  // Arm the checks after eight cycles of reset. At power-up the reset hops
+  // start from arbitrary values and can pass a shorter pulse ahead of the
+  // real reset, while the logic behind them is still arbitrary. The units
+  // read checks_armed by hierarchical name inside their assertions, which
+  // synthesis ignores, so it adds no logic to them.
+  logic       checks_armed = 1'b0;
+  logic [3:0] reset_cycles = '0;
 
   always @(posedge clk_core) begin
-    if (reset) begin
-      checking <= 1'b1;
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
     end
   end
 
   // Check that the tone clock stops only with the pipeline empty
   always @(posedge clk_core) begin
-    if (checking && !reset) begin
+    if (checks_armed && !reset) begin
       a_quiet_when_stopped: assert (tone_run || !(entry_valid || shift_valid || code_valid || point_valid || scaled_valid));
     end
   end

@@ -201,11 +201,11 @@ module merger
   // Keep two cycles between beats and never overflow a buffer
   always @(posedge clk) begin
     if (checking && !sync_reset && taken_q) begin
-      beat_gap : assert (!valid_q);
+      beat_gap : assert (!txenc.checks_armed || !valid_q);
     end
     for (int k = 0; k < PAIRS; k++) begin
       if (checking && !reset && capture_valid_q[k]) begin
-        assert ((write_pointer_q[k] - read_pointer_q[k]) < (POINTER_BITS + 1)'(MERGE_DEPTH));
+        assert (!txenc.checks_armed || (write_pointer_q[k] - read_pointer_q[k]) < (POINTER_BITS + 1)'(MERGE_DEPTH));
       end
     end
   end

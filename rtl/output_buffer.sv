@@ -121,8 +121,8 @@ module output_buffer
   // Check the buffer and credit bounds
   always @(posedge clk) begin
     if (checking && !reset) begin
-      a_no_overflow: assert (!write || (count != (POINTER_BITS+1)'(DEPTH)));
-      a_credit_bound: assert (!out_credit || (credits != CREDIT_BITS'(MERGE_DEPTH)));
+      a_no_overflow: assert (!line_pair.checks_armed || !write || (count != (POINTER_BITS+1)'(DEPTH)));
+      a_credit_bound: assert (!line_pair.checks_armed || !out_credit || (credits != CREDIT_BITS'(MERGE_DEPTH)));
     end
   end
 

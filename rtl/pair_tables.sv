@@ -298,10 +298,11 @@ module pair_tables (
 
   always @(posedge clk) begin
     if (checking && !reset) begin
-      a_entry_after_address: assert ((address_history[2] !== 2'b01 || (entry_valid && !entry_line))
-                                     && (address_history[2] !== 2'b10 || (entry_valid && entry_line)));
-      a_address_before_entry: assert (!entry_valid || (address_history[2] === (entry_line ? 2'b10 : 2'b01)));
-      a_table_write_alone: assert (!table_valid || !copy_write);
+      a_entry_after_address: assert (!line_pair.checks_armed
+                                     || ((address_history[2] !== 2'b01 || (entry_valid && !entry_line))
+                                         && (address_history[2] !== 2'b10 || (entry_valid && entry_line))));
+      a_address_before_entry: assert (!line_pair.checks_armed || !entry_valid || (address_history[2] === (entry_line ? 2'b10 : 2'b01)));
+      a_table_write_alone: assert (!line_pair.checks_armed || !table_valid || !copy_write);
     end
   end
 

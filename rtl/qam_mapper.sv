@@ -112,7 +112,7 @@ module qam_mapper (
   // Check that even and odd tones never meet
   always @(posedge tone_clk) begin
     if (checking && !reset) begin
-      a_one_tone: assert (!(code_valid && delay_valid[1]));
+      a_one_tone: assert (!line_pair.checks_armed || !(code_valid && delay_valid[1]));
     end
   end
 

@@ -241,15 +241,15 @@ module ring_control
     // Check the ring invariants
     always @(posedge clk) begin
       if (checking && !reset) begin
-        single_owner : assert (!(own_dtu[line] && own_rtx[line]));
-        waiter_behind_owner : assert (!waiting[line] || !free);
-        count_range : assert (count[line] <= FULL_COUNT);
-        count_flags : assert (nonempty[line] == (count[line] != '0) && full[line] == (count[line] == FULL_COUNT));
-        credit_range : assert (credit[line] <= CREDIT_FULL);
-        credit_flags : assert (credit_nonzero[line] == (credit[line] != '0) && readable[line] == (nonempty[line] && credit_nonzero[line]));
-        credit_overflow : assert (!(credit_return[line] && credit[line] == CREDIT_FULL) || read[line]);
-        owner_writes : assert ((!rtx_write[line] || rtx_has[line]) && (!dtu_write[line] || dtu_has[line]));
-        one_access : assert (!(read[line] && dtu_write[line]) && !(read[line] && rtx_write[line]) && !(dtu_write[line] && rtx_write[line]));
+        single_owner : assert (!txenc.checks_armed || !(own_dtu[line] && own_rtx[line]));
+        waiter_behind_owner : assert (!txenc.checks_armed || !waiting[line] || !free);
+        count_range : assert (!txenc.checks_armed || count[line] <= FULL_COUNT);
+        count_flags : assert (!txenc.checks_armed || nonempty[line] == (count[line] != '0) && full[line] == (count[line] == FULL_COUNT));
+        credit_range : assert (!txenc.checks_armed || credit[line] <= CREDIT_FULL);
+        credit_flags : assert (!txenc.checks_armed || credit_nonzero[line] == (credit[line] != '0) && readable[line] == (nonempty[line] && credit_nonzero[line]));
+        credit_overflow : assert (!txenc.checks_armed || !(credit_return[line] && credit[line] == CREDIT_FULL) || read[line]);
+        owner_writes : assert (!txenc.checks_armed || (!rtx_write[line] || rtx_has[line]) && (!dtu_write[line] || dtu_has[line]));
+        one_access : assert (!txenc.checks_armed || !(read[line] && dtu_write[line]) && !(read[line] && rtx_write[line]) && !(dtu_write[line] && rtx_write[line]));
       end
     end
   end

@@ -130,8 +130,8 @@ module skid_buffer
   // Check the skid slot
   always @(posedge clk) begin
     if (checking && !reset) begin
-      skid_closed : assert (!skid_valid || !in_ready);
-      head_single : assert ((head_at & (head_at - 1'b1)) == '0);
+      skid_closed : assert (!txenc.checks_armed || !skid_valid || !in_ready);
+      head_single : assert (!txenc.checks_armed || (head_at & (head_at - 1'b1)) == '0);
     end
   end
 

@@ -67,7 +67,7 @@ module table_copy (
   // Check that a swap never lands on a running copy
   always @(posedge clk) begin
     if (checking && !reset) begin
-      a_swap_after_copy: assert (!swap || (!pending && !read_stage && !macro_stage && !copy_write));
+      a_swap_after_copy: assert (!line_pair.checks_armed || !swap || (!pending && !read_stage && !macro_stage && !copy_write));
     end
   end
 

@@ -111,8 +111,8 @@ module tone_sequencer
   // Check the top's side of the protocol
   always @(posedge clk) begin
     if (checking && !reset) begin
-      a_start_when_idle: assert (!symbol_start || (!issuing && (phase == 2'd0) && (group == 10'd0)));
-      a_credit_owed: assert (!out_credit || (outstanding != '0));
+      a_start_when_idle: assert (!line_pair.checks_armed || !symbol_start || (!issuing && (phase == 2'd0) && (group == 10'd0)));
+      a_credit_owed: assert (!line_pair.checks_armed || !out_credit || (outstanding != '0));
     end
   end
 

@@ -92,7 +92,7 @@ module trellis_encoder (
   // Check that no pair is in flight at a symbol start
   always @(posedge tone_clk) begin
     if (checking && !reset) begin
-      a_clear_between_pairs: assert (!symbol_begin || !shift_valid);
+      a_clear_between_pairs: assert (!line_pair.checks_armed || !symbol_begin || !shift_valid);
     end
   end
 

@@ -330,4 +330,23 @@ module txenc
   // Tie the top's own chains low until stitching
   assign scan_out[TOP_CHAINS-1:PAIRS*PAIR_CHAINS] = '0;
 
+  // Arm the checks after eight cycles of reset. At power-up the reset hops
+  // start from arbitrary values and can pass a shorter pulse ahead of the
+  // real reset, while the logic behind them is still arbitrary. The units
+  // read checks_armed by hierarchical name inside their assertions, which
+  // synthesis ignores, so it adds no logic to them.
+  logic       checks_armed = 1'b0;
+  logic [3:0] reset_cycles = '0;
+
+  always @(posedge clk_core) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
 endmodule
