@@ -22,11 +22,15 @@ expect_fail = mkdir -p $(CHECKS_OUT)/faults; status=0; $(2) > $(CHECKS_OUT)/faul
 .PHONY: checks check-fourstate check-slvt check-channels check-flat-timing check-flat-timing-no-parasitics
 .PHONY: check-faults check-fault-fourstate check-fault-slvt check-fault-channels check-fault-flat-timing
 .PHONY: check-fault-flat-timing-unclocked
+.PHONY: check-powerup check-fault-powerup
 
-checks: check-fourstate check-slvt check-channels check-flat-timing
+checks: check-fourstate check-powerup check-slvt check-channels check-flat-timing
 
 check-fourstate:
 	$(PYTHON_EXE) checks/fourstate.py --out $(CHECKS_OUT)/fourstate
+
+check-powerup:
+	$(PYTHON_EXE) checks/powerup.py --out $(CHECKS_OUT)/powerup
 
 check-slvt:
 	$(PYTHON_EXE) checks/slvt.py $(call latest_odb,line_pair) $(call latest_odb,txenc)
@@ -43,8 +47,8 @@ check-flat-timing-no-parasitics:
 	$(PYTHON_EXE) checks/flat_timing.py --no-parasitics --jobs $(CHECKS_JOBS) --out $(CHECKS_OUT)/flat_timing
 
 # each check on its bad input
-check-faults: check-fault-fourstate check-fault-slvt check-fault-channels check-fault-flat-timing \
-  check-fault-flat-timing-unclocked
+check-faults: check-fault-fourstate check-fault-powerup check-fault-slvt check-fault-channels \
+  check-fault-flat-timing check-fault-flat-timing-unclocked
 
 # Remove the reset of the swap controller's count-valid flop in a copy of the RTL.
 check-fault-fourstate:
@@ -53,6 +57,17 @@ check-fault-fourstate:
 	cp -r rtl $(CHECKS_OUT)/faults/fourstate/
 	patch --batch --forward -p0 -d $(CHECKS_OUT)/faults/fourstate < tests/cases/fourstate/count_valid_reset.patch
 	@$(call expect_fail,fourstate,$(PYTHON_EXE) checks/fourstate.py --rtl $(CHECKS_OUT)/faults/fourstate/rtl --out $(CHECKS_OUT)/faults/fourstate/work)
+
+# Arm the assertions of both levels at the first cycle of reset in a copy of
+# the RTL. The log must show failed starts, not only a non-zero exit.
+check-fault-powerup:
+	rm -rf $(CHECKS_OUT)/faults/powerup
+	mkdir -p $(CHECKS_OUT)/faults/powerup
+	cp -r rtl $(CHECKS_OUT)/faults/powerup/
+	patch --batch --forward -p0 -d $(CHECKS_OUT)/faults/powerup < tests/cases/powerup/first_cycle_arming.patch
+	@$(call expect_fail,powerup,$(PYTHON_EXE) checks/powerup.py --rtl $(CHECKS_OUT)/faults/powerup/rtl --out $(CHECKS_OUT)/faults/powerup/work)
+	grep -Eq "^powerup: [0-9]+ starts, [1-9][0-9]* failed$$" $(CHECKS_OUT)/faults/powerup.log || \
+	  { echo "check-faults: powerup: no failed starts in the log"; exit 1; }
 
 check-fault-slvt:
 	@$(call expect_fail,slvt,$(PYTHON_EXE) checks/slvt.py tests/cases/slvt/mostly_slvt.v)
