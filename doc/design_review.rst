@@ -351,10 +351,8 @@ clone, on model files unchanged since the freeze.
      - no run covers a document; the plan was not reviewed again
      - not run
 
-In the ``make signoff`` run of record 19 (the layout of release 1.3)
+In the ``make signoff`` run of record 20 (the layout of release 1.3)
 every bench run named above, trellis_injection among them, passed in
-``bench`` at both levels and in ``gatesim`` of the partition. The top's
-``gatesim`` failed from one random start, on a partition assertion armed by
-a power-up reset pulse (``signoff/pending``). The ``ir`` check read 0.42% in
-the partition and 1.32% at the top. F1, F2 and F3 pass there. The Murphi
+``bench`` and in ``gatesim`` at both levels, from every random start. The
+``ir`` check read 0.42% in the partition and 1.32% at the top. F1, F2 and F3 pass there. The Murphi
 models did not run again, since no model file changed.

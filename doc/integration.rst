@@ -11,12 +11,12 @@ views are handed over as well, since timing across the hierarchy needs them.
 What is seen at the ports is specified in :doc:`interface`, and the table
 macros are located in :doc:`table_map`.
 
-Release 1.2 is signed off at both levels, with one miss of its own listed
-under `Status`_. Timing, power and IR drop rest on the fakeram models,
-which have a typical view only, so such figures on this page are
-estimates. Every figure on this page comes from the closing run of release
-1.2 (run record *Release 1.2 closing: clock buffers, OCV in the views,
-delay cells*) unless it names another run.
+Release 1.3 passes the sign-off command at both levels, with one miss of
+the project's own checks listed under `Status`_. Timing, power and IR drop
+rest on the fakeram models, which have a typical view only, so such figures
+on this page are estimates. Every figure on this page comes from the
+closing run of release 1.3 (run record *Assertion arming at power-up, with
+the netlists unchanged*) unless it names another run.
 
 Outlines and layers
 -------------------
@@ -120,7 +120,7 @@ line_pair clk_core pin to the       304 ps, 173 ps and 220 ps
 ========= ========================= =============================================
 
 These are the mean clock arrivals at the registers that the sign-off runs
-of both levels measured in run record 19, at SS, FF and TT in that order,
+of both levels measured in run record 20, at SS, FF and TT in that order,
 with the driver of the SDC at the clock pin. They rest on the fakeram
 models and are estimates. Inside txenc each partition's clock pin is fed
 from the clk_core pin through a buffer and repeaters of its own, balanced
@@ -150,6 +150,11 @@ reset.
   pins to 500 ps, without clock latency, and give it no hold check.
 * The clk_up stages have no reset. up_out keeps following up_in while the
   core is in reset.
+* The RTL's assertions check only once the core reset has lasted eight
+  cycles at each level, so hold rst_core_n low for at least eight cycles at
+  power-up, or your simulation runs without them until a longer reset.
+  At power-up the reset hops start from arbitrary values and can give the
+  logic behind them a shorter pulse before the real reset.
 * Only the synchronizer's two clearing stages are outside the scan chains.
   Its two retiming stages, which drive the core reset, are scan flops in the
   top's chains, so in shift mode the core reset follows the shifted data,
@@ -307,7 +312,7 @@ supply budget.
 
 The check assumes 3 mW per table macro and 6 mW per queue macro, as the
 specification does, and the top counts each partition with the current of
-its own run. In run record 19 the partition dropped 0.42% on VDD and 0.23%
+its own run. In run record 20 the partition dropped 0.42% on VDD and 0.23%
 on VSS, and the top 1.32% on VDD and 1.24% on VSS. With the partition's own
 drop added, the two levels take 1.74% and 1.47% of the specification's 3%.
 
@@ -434,13 +439,11 @@ how a spare flop gets its clock and scan connection.
 Status
 ------
 
-The partition ends SIGNOFF PASS (28 checks) and the top SIGNOFF FAIL with
-28 checks passed, in the ``make signoff`` run of record 19 from a clean
-checkout, recorded in ``runs/signoff.csv``. The top fails only ``gatesim``,
-in the bench runs from one random start, where a partition's assertions
-armed on a reset pulse that the reset hops produce at power-up. The
-partition's views read every crossing within the tolerance of flat timing
-but one, setup at SS at u_pair0/sts_copy_done, which they read 46.6 ps
-better, with over 600 ps of slack either way. Both misses stand in
+The partition ends SIGNOFF PASS with 28 checks and the top with 29, in the
+``make signoff`` run of record 20 from a clean checkout, recorded in
+``runs/signoff.csv``, with gate simulation passing from every random start.
+The partition's views read every crossing within the tolerance of flat
+timing but one, setup at SS at u_pair0/sts_copy_done, which they read
+46.6 ps better, with over 600 ps of slack either way. That miss stands in
 ``signoff/pending``. Every channel of the top is at most 12 um. The
 partition draws 50.811 mW and the top 249.671 mW at TT in the workload.

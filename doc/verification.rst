@@ -93,6 +93,26 @@ The stall test in ``backpressure`` was added for a fifth survivor, an output
 buffer entry loaded in every cycle in which the write pointer stood on it,
 and now catches it.
 
+Assertions and power-up
+-----------------------
+
+Every unit asserts its own invariants, such as credit bounds, FIFO limits
+and the single owner of a ring. A unit checks them once it has seen its
+reset and its level (``line_pair`` or ``txenc``) has counted eight
+consecutive cycles of reset, which it reports in ``checks_armed``. The
+units read that flag by hierarchical name inside their assertions, which
+synthesis ignores, so the netlists carry none of it. At power-up the reset
+hops start from arbitrary values and can give a unit a shorter pulse while
+the logic that feeds it is still arbitrary. Armed on such a pulse, the
+output buffers and the queue's ring control failed in 102 of 600 power-ups
+from random state.
+
+``make check-powerup`` runs those 600 power-ups of the top in Verilator
+(described in ``checks/README.rst``), with rst_core_n low from time 0 for 12
+or 40 cycles, and checks that no assertion fails and that the ports open at
+edge r+8 with every room bit set. Every start passes, and a copy with the
+old arming fails.
+
 Murphi models
 -------------
 
@@ -125,6 +145,10 @@ Known weaknesses
 * The scan shift check runs the chains with every clock together and zero
   delays, so it shows the chains' wiring and order, not their hold timing,
   which static timing judges in the shift mode.
+* A simulation whose first reset lasts fewer than eight cycles at a level
+  runs without that level's assertions until a longer reset.
+* The power-up check reads the ports from the release on, not during the
+  power-up reset itself, and only with every input idle.
 * The reset synchronizer's retiming stages are shown by the reset_phases
   run only in zero-delay simulation, where no metastability occurs. The
   crossings check of a full sign-off run judges their structure.

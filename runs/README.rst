@@ -550,3 +550,33 @@ every figure here is an estimate.
      - -
      - -
      - 19
+   * - synthesis of eight arming variants, then bd1f57a
+     - line_pair, txenc
+     - synthesis; bd1f57a's netlists equal to record 19's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,419.3 and 3,130.4 at sign-off, as record 19
+     - 20
+   * - make signoff, 11b000d
+     - line_pair
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +10.5 (sign-off)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 2,419.3; 420 hold buffers on SI; 50.811 mW
+     - 20
+   * - make signoff, 11b000d, assertion arming
+     - txenc
+     - ECO (flow variant eco), full sign-off, SIGNOFF PASS
+     - +5.8 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 3,130.4; 325 hold buffers on SI; 249.671 mW
+     - 20

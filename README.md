@@ -22,16 +22,18 @@ drop maps are `runs/line_pair_drop_vdd.png` and `runs/txenc_drop_vdd.png`.
 Release 1.3 corrects the trellis next state to the 16-state code of ITU-T
 G.9701, lets the word sent at the edge after an injection packet take its
 mask, measures every channel of the top between macro edges and narrows the
-vertical channels to 12 um, and keeps the configuration decoder's registers
-matched to the RTL. `make signoff` ran from a clean checkout of commit
-3063ac5, which rebuilt both levels to GDS with their ECO stages and ran the
-sign-off command at each level with `--record` (runs/19).
+vertical channels to 12 um, keeps the configuration decoder's registers
+matched to the RTL, and arms the RTL assertions only after eight cycles of
+reset, so that a power-up pulse of the reset hops no longer trips them.
+`make signoff` ran from a clean checkout of commit 11b000d, which rebuilt
+both levels to GDS with their ECO stages and ran the sign-off command at
+each level with `--record` (runs/20).
 
-**It is not signed off.** line_pair ends **SIGNOFF PASS** (28 checks).
-txenc ends SIGNOFF FAIL with 28 checks passed and one failed, `gatesim`,
-from one random start. Of the project's own checks only the view
-comparison fails. `signoff/pending` lists both, and the section below gives
-their causes.
+Both levels end **SIGNOFF PASS** (28 checks in the partition, 29 at the
+top), with gate simulation passing from every random start. Of the
+project's own checks only the view comparison fails, at one pin, so the
+release is not signed off in full.
+`signoff/pending` lists that miss, and the section below gives its cause.
 
 ECO scripts and patches: the ECO stages of both levels (`flow/common/eco.tcl`,
 `eco_swaps.tcl`) are part of the flow and ran again on the new layout. No
@@ -42,36 +44,38 @@ runs/17) stays buildable from its commit.
 
 Figures rest on the fakeram models, which have a typical view only, so
 timing, power and IR drop are estimates. Each figure comes from the
-`make signoff` run of record 19 (commit 3063ac5) unless the row names
-another.
+`make signoff` run of record 20 (commit 11b000d) unless the row names
+another. Its layouts repeat those of record 19, since the mapped netlists
+and every other input of the flow are the same.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| clk_core setup at SS | 1.000 ns, WNS >= 0 | partition +10.5 ps; top +5.8 ps | runs/19, sign-off |
-| Hold at SS and FF | >= 0 | partition +12.5 ps (FF), +25.5 ps (SS); top +7.8 ps (FF), +23.1 ps (SS) | runs/19, sign-off |
-| clk_up | 800 MHz, port registers within 5% of the period | port skew clk_up 23.9 ps at SS against 62.5 ps; budgets met | runs/19, sign-off |
+| clk_core setup at SS | 1.000 ns, WNS >= 0 | partition +10.5 ps; top +5.8 ps | runs/20, sign-off |
+| Hold at SS and FF | >= 0 | partition +12.5 ps (FF), +25.5 ps (SS); top +7.8 ps (FF), +23.1 ps (SS) | runs/20, sign-off |
+| clk_up | 800 MHz, port registers within 5% of the period | port skew clk_up 23.9 ps at SS against 62.5 ps; budgets met | runs/20, sign-off |
 | Throughput | symbol_cycles <= 4,160 | 4,119 | bench workload run of both sign-off runs |
-| Table read latency | 3 cycles | 3 cycles on the RTL and on both routed netlists (16 of 16 reads at the top) | make latency-check, runs/19 |
-| Swap latency | 3 cycles, symbol register to table select | 3 cycles on the RTL and on both routed netlists (8 of 8 selects) | make latency-check, runs/19 |
+| Table read latency | 3 cycles | 3 cycles on the RTL and on both routed netlists (16 of 16 reads at the top) | make latency-check, runs/20 |
+| Swap latency | 3 cycles, symbol register to table select | 3 cycles on the RTL and on both routed netlists (8 of 8 selects) | make latency-check, runs/20 |
 | Withdrawn 256x128 shape | in no netlist, DEF, view or floorplan script | none in 324 files | make withdrawn-check |
 | Partition utilization | 54% at the floorplan | 53.50% at 108.54 um square (runs/17; the partition's floorplan is unchanged) | make line_pair-utilization |
-| Top channels | <= 12 um | 12.000 um beside the column, 11.988 um between the partition rows, each between macro edges | make check-channels, runs/19 |
-| Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 83,946 um2 (343.5 x 244.4 um, 1.41:1) | runs/19 (goals pass at both levels) |
-| SLVT share | <= 25% of cells | partition 4.56%, top 0.00% | make check-slvt, runs/19 |
-| Port-register skew | within 5% of the period | partition 34.2 ps; top clk_core 24.4 ps, clk_up 23.9 ps | runs/19, sign-off |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.42% (VDD) and 0.23% (VSS); top 1.32% and 1.24% with the partitions' current; 1.74% and 1.47% in all | runs/19, sign-off |
-| DRC, LVS | clean | both pass at both levels | runs/19, sign-off |
-| Clock slew | 60 ps at TT; the partition's tree to 50 ps | partition 42.1 ps; top 57.0 ps | runs/19, sign-off |
-| Hold buffers on scan inputs | at most 500 at each level | partition 420; top 325 | make line_pair-cell-classes, make txenc-cell-classes, runs/19 |
-| Power at TT in the workload | at or under 1.1's 51.5 mW and 253.4 mW | partition 50.811 mW; top 249.671 mW | runs/19, sign-off |
-| Spare cells | about 1.5% of the placed cells, no logic cell more than about 30 um from a cluster | partition 236 with 27 tie cells (1.66%); top 281 with 59 (1.60%) | make line_pair-check-spares, make txenc-check-spares, runs/19 |
-| Scan | full scan, chains flushed | partition: both chains pass (3,439 stages); top: all twelve chains pass (17,889 stages); each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check, runs/19 |
-| Four-state reset | no control output unknown | passes at both levels | make check-fourstate, runs/19 |
-| Flat timing | setup and hold in func and shift at SS and FF, no unconstrained endpoint | func SS setup +5.8 ps, hold +23.1 ps; func FF hold +7.8 ps; shift SS hold +23.1 ps; no unconstrained endpoint (93 tied clock pins of spare flops noted) | make check-flat-timing, runs/19 |
-| Views against flat timing | no crossing read better by more than the tolerance | **fails** at one pin: SS setup at u_pair0/sts_copy_done 46.6 ps against 17.2 ps; SS hold 15.5 ps against 17.2 ps, FF hold 1.9 ps against 9.8 ps; listed in `signoff/pending` | make handoff-compare, runs/19 |
-| RTL against the final netlist | proved or matched | passes at both levels | runs/19, sign-off |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2% | runs/19, sign-off |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 100% and 85% | runs/19, sign-off |
+| Top channels | <= 12 um | 12.000 um beside the column, 11.988 um between the partition rows, each between macro edges | make check-channels, runs/20 |
+| Outline | about 1.4:1; die area at most 11,800 um2 and 85,000 um2 | partition 11,781 um2; top 83,946 um2 (343.5 x 244.4 um, 1.41:1) | runs/20 (goals pass at both levels) |
+| SLVT share | <= 25% of cells | partition 4.56%, top 0.00% | make check-slvt, runs/20 |
+| Port-register skew | within 5% of the period | partition 34.2 ps; top clk_core 24.4 ps, clk_up 23.9 ps | runs/20, sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.42% (VDD) and 0.23% (VSS); top 1.32% and 1.24% with the partitions' current; 1.74% and 1.47% in all | runs/20, sign-off |
+| DRC, LVS | clean | both pass at both levels | runs/20, sign-off |
+| Clock slew | 60 ps at TT; the partition's tree to 50 ps | partition 42.1 ps; top 57.0 ps | runs/20, sign-off |
+| Hold buffers on scan inputs | at most 500 at each level | partition 420; top 325 | make line_pair-cell-classes, make txenc-cell-classes, runs/20 |
+| Power at TT in the workload | at or under 1.1's 51.5 mW and 253.4 mW | partition 50.811 mW; top 249.671 mW | runs/20, sign-off |
+| Spare cells | about 1.5% of the placed cells, no logic cell more than about 30 um from a cluster | partition 236 with 27 tie cells (1.66%); top 281 with 59 (1.60%) | make line_pair-check-spares, make txenc-check-spares, runs/20 |
+| Scan | full scan, chains flushed | partition: both chains pass (3,439 stages); top: all twelve chains pass (17,889 stages); each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check, runs/20 |
+| Four-state reset | no control output unknown | passes at both levels | make check-fourstate, runs/20 |
+| Power-up from random state | no assertion fails, ports open at r+8 | 600 of 600 starts pass (102 fail with the earlier arming) | make check-powerup, commit 92814ab |
+| Flat timing | setup and hold in func and shift at SS and FF, no unconstrained endpoint | func SS setup +5.8 ps, hold +23.1 ps; func FF hold +7.8 ps; shift SS hold +23.1 ps; no unconstrained endpoint (93 tied clock pins of spare flops noted) | make check-flat-timing, runs/20 |
+| Views against flat timing | no crossing read better by more than the tolerance | **fails** at one pin: SS setup at u_pair0/sts_copy_done 46.6 ps against 17.2 ps; SS hold 15.5 ps against 17.2 ps, FF hold 1.9 ps against 9.8 ps; listed in `signoff/pending` | make handoff-compare, runs/20 |
+| RTL against the final netlist | proved or matched | passes at both levels | runs/20, sign-off |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.45% and 99.25% | runs/20, sign-off |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 100% and 85% | runs/20, sign-off |
 
 ## Cells, area and power against release 1.2
 
@@ -82,25 +86,14 @@ another.
 | hold buffers on scan inputs | 408 | 420 | 358 | 325 |
 | power in all | 50.92 mW | 50.81 mW | 250.03 mW | 249.67 mW |
 
-Release 1.2's figures come from runs/17, release 1.3's from runs/19. The
+Release 1.2's figures come from runs/17, release 1.3's from runs/20. The
 top counts each partition at the 50.81 mW of the partition's own sign-off
 run.
 
 ## What is closed and what is open
 
-The partition passes sign-off, and the top passes every check of the
-sign-off command but one. What stays open:
+Both levels pass sign-off. What stays open:
 
-* **Gate simulation of the top from one random start.** From seed 3 every
-  bench run on the top's final netlist stops at 5 ns on a_credit_bound in
-  u_pair0's output buffer. Each unit arms its assertions at the first
-  cycle of reset it sees, and the reset hops' own flops start from
-  arbitrary values, so u_pair0 saw one cycle of reset, left it for three
-  and took a credit from the merger's arbitrary state. Arming after eight
-  consecutive cycles of reset passed every run on this netlist in
-  simulation. It changes the mapped netlists of both levels, so it needs a
-  new layout of both. Its partition reached SIGNOFF PASS, but its top
-  overflowed in global routing at 12 um, so it has not landed.
 * **View against flat timing at one pin.** The views read setup at SS at
   u_pair0/sts_copy_done 46.6 ps better than flat timing (649.7 against
   603.1 ps of slack). Every other pin lies within the tolerance. The
@@ -112,10 +105,15 @@ sign-off command but one. What stays open:
 * **Routing margin of the 12 um channels.** Global routing of the top
   needed six extra iterations to clear its overflow. Three placements of
   record 18's netlist, one flop larger, overflowed at 12 um (runs/18), and
-  so did the top of the arming change below, whose logic is the same but
-  whose mapped netlist differs (5,623 overflows, GRT-0116, runs/19). The
-  12 um floorplan routes for this netlist only, and the next change of the
-  top's RTL needs another look at the channels.
+  so did a netlist of the same logic whose cells synthesis had ordered
+  differently (5,623 overflows on M2 and M3 at the east end of the
+  horizontal channel, runs/19 and runs/20). The 12 um floorplan routes for
+  this netlist only, and the next change of the top's mapped netlist needs
+  another look at the channels.
+* **Assertion arming.** The RTL assertions check only once their level's
+  reset has lasted eight cycles, so a simulation whose first reset is
+  shorter runs without them until a longer one. The units read the flag by
+  hierarchical name, so a unit can be simulated only inside its level.
 * **Slow view outputs.** The slow view keeps write_timing_model's
   clock-to-output arcs, which lie near the latest arrival, and the top
   reads them for hold at SS too. The view comparison reads hold at SS up to
@@ -135,10 +133,12 @@ sign-off command but one. What stays open:
 **RTL freeze.** The RTL was frozen at commit 712b5da, which added the scan
 pipeline of the partition chains. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit message.
-Three files changed since: `trellis_encoder.sv` (the trellis next state)
-and `replay_queue.sv` (the injection mask of a word sent at the edge after
-the packet), each with a failing bench run, and `config_decoder.sv` (the
-last payload index), with the failing `rtl` check. The testbench is locked.
+Since then `trellis_encoder.sv` (the trellis next state) and
+`replay_queue.sv` (the injection mask of a word sent at the edge after the
+packet) changed, each with a failing bench run, `config_decoder.sv` (the
+last payload index), with the failing `rtl` check, and the assertions of
+the two level tops and thirteen units (their arming), with the failing
+`gatesim` and power-up runs. The testbench is locked.
 
 ## Layout of the repository
 
@@ -178,14 +178,14 @@ package that the project uses was served by name, so none was replaced.
     make model               # Murphi models, outside CI
     bash .ci/run             # the CI run, which is the project's test command
 
-`make signoff` runs outside CI. In runs/19 it took 2 hours 50 minutes from
-a clean clone on 15 cores, with other runs beside it: the partition about
-55 minutes to its views, with routing at 12 threads, and the top about 60
-minutes to the end of its ECO stage, the sign-off runs and the project's
-checks the rest.
+`make signoff` runs outside CI. In runs/20 it took 1 hour 54 minutes from
+a clean clone on 15 cores: the partition about 50 minutes to its views,
+with routing at 12 threads, the top about 45 minutes to the end of its ECO
+stage, and the sign-off runs and the project's checks the rest.
 `bash .ci/run` takes about 10 minutes. It installs what it needs, runs the
 reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels side by side, the
 partition's flow through placement, `signoff run --early` on both levels,
-the latency check on the RTL with its failing copy, and the floorplan,
+the latency and power-up checks on the RTL, each with its failing copy,
+and the floorplan,
 placed-database, spare-cell and withdrawn-shape checks.
