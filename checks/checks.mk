@@ -23,14 +23,18 @@ expect_fail = mkdir -p $(CHECKS_OUT)/faults; status=0; $(2) > $(CHECKS_OUT)/faul
 .PHONY: check-faults check-fault-fourstate check-fault-slvt check-fault-channels check-fault-flat-timing
 .PHONY: check-fault-flat-timing-unclocked
 .PHONY: check-powerup check-fault-powerup
+.PHONY: check-reset-pulse check-fault-reset-pulse
 
-checks: check-fourstate check-powerup check-slvt check-channels check-flat-timing
+checks: check-fourstate check-powerup check-reset-pulse check-slvt check-channels check-flat-timing
 
 check-fourstate:
 	$(PYTHON_EXE) checks/fourstate.py --out $(CHECKS_OUT)/fourstate
 
 check-powerup:
 	$(PYTHON_EXE) checks/powerup.py --out $(CHECKS_OUT)/powerup
+
+check-reset-pulse:
+	$(PYTHON_EXE) checks/reset_pulse.py --out $(CHECKS_OUT)/reset_pulse
 
 check-slvt:
 	$(PYTHON_EXE) checks/slvt.py $(call latest_odb,line_pair) $(call latest_odb,txenc)
@@ -47,7 +51,7 @@ check-flat-timing-no-parasitics:
 	$(PYTHON_EXE) checks/flat_timing.py --no-parasitics --jobs $(CHECKS_JOBS) --out $(CHECKS_OUT)/flat_timing
 
 # each check on its bad input
-check-faults: check-fault-fourstate check-fault-powerup check-fault-slvt check-fault-channels \
+check-faults: check-fault-fourstate check-fault-powerup check-fault-reset-pulse check-fault-slvt check-fault-channels \
   check-fault-flat-timing check-fault-flat-timing-unclocked
 
 # Remove the reset of the swap controller's count-valid flop in a copy of the RTL.
@@ -68,6 +72,17 @@ check-fault-powerup:
 	@$(call expect_fail,powerup,$(PYTHON_EXE) checks/powerup.py --rtl $(CHECKS_OUT)/faults/powerup/rtl --out $(CHECKS_OUT)/faults/powerup/work)
 	grep -Eq "^powerup: [0-9]+ starts, [1-9][0-9]* failed$$" $(CHECKS_OUT)/faults/powerup.log || \
 	  { echo "check-faults: powerup: no failed starts in the log"; exit 1; }
+
+# Let the mapper's odd-tone delay stage leave reset holding a valid tone, in a
+# copy of the RTL. The log must show a beat that differs from the expected one.
+check-fault-reset-pulse:
+	rm -rf $(CHECKS_OUT)/faults/reset_pulse
+	mkdir -p $(CHECKS_OUT)/faults/reset_pulse
+	cp -r rtl $(CHECKS_OUT)/faults/reset_pulse/
+	patch --batch --forward -p0 -d $(CHECKS_OUT)/faults/reset_pulse < tests/cases/reset_pulse_faults/odd_tone_valid_reset.patch
+	@$(call expect_fail,reset_pulse,$(PYTHON_EXE) checks/reset_pulse.py --rtl $(CHECKS_OUT)/faults/reset_pulse/rtl --out $(CHECKS_OUT)/faults/reset_pulse/work)
+	grep -Eq "^reset_pulse: error: ERROR edge [0-9]+: strobe [0-9]+ beat [0-9]+: pre_data " $(CHECKS_OUT)/faults/reset_pulse.log || \
+	  { echo "check-faults: reset_pulse: no wrong beat in the log"; exit 1; }
 
 check-fault-slvt:
 	@$(call expect_fail,slvt,$(PYTHON_EXE) checks/slvt.py tests/cases/slvt/mostly_slvt.v)

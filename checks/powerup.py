@@ -45,8 +45,8 @@ def say(text):
 fourstate.say = say
 
 
-def build(rtl, out, jobs):
-    """Compile the bench and the RTL into one Verilator binary"""
+def build(rtl, out, jobs, top=BENCH, bench=None, options=()):
+    """Compile a bench and the RTL into one Verilator binary"""
     verilator = shutil.which("verilator")
     if not verilator:
         raise CheckError("verilator not found")
@@ -67,8 +67,8 @@ def build(rtl, out, jobs):
 
     # The clock gate model is a latch on purpose, so its LATCH warning is waived.
     command = [verilator, "--binary", "-j", str(jobs), "--assert", "--x-initial", "unique", "--x-assign", "unique",
-               "-Wno-LATCH", "--timescale", "1ns/1ps", "--top-module", BENCH, "-Mdir", objects,
-               os.path.join(CHECKS, "icg_model.v"), *models, *sources, os.path.join(CHECKS, f"{BENCH}.sv")]
+               "-Wno-LATCH", *options, "--timescale", "1ns/1ps", "--top-module", top, "-Mdir", objects,
+               os.path.join(CHECKS, "icg_model.v"), *models, *sources, bench or os.path.join(CHECKS, f"{top}.sv")]
     say(f"building {len(sources)} RTL files from {rtl}")
     started = time.monotonic()
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -76,7 +76,7 @@ def build(rtl, out, jobs):
     log_path = os.path.join(out, "build.log")
     with open(log_path, "w") as handle:
         handle.write(" ".join(command) + "\n" + result.stdout)
-    binary = os.path.join(objects, f"V{BENCH}")
+    binary = os.path.join(objects, f"V{top}")
     if result.returncode != 0 or not os.path.isfile(binary):
         for line in [line for line in result.stdout.splitlines() if line.startswith("%")][:20]:
             print(line)

@@ -59,7 +59,8 @@ rst_core_n is. A reset of the core clears:
 * the last loaded count, which becomes invalid until a strobe loads one;
 * cfg_status;
 * the symbol in progress, which is abandoned (no more beats of it are
-  offered), and every shifter and trellis state;
+  offered, and none of its tones reaches a later symbol), and every shifter
+  and trellis state;
 * the loaded state of the tables (see `Tables after reset`_).
 
 The table macros themselves keep their contents, but they count as unloaded.

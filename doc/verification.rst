@@ -113,6 +113,30 @@ or 40 cycles, and checks that no assertion fails and that the ports open at
 edge r+8 with every room bit set. Every start passes, and a copy with the
 old arming fails.
 
+Short resets inside a symbol
+----------------------------
+
+The sign-off bench holds at most twelve runs, so the case ``reset_pulse``
+runs outside it, through ``make check-reset-pulse`` (described in
+``checks/README.rst``). It plays ``tb/txenc_tb.sv`` on the RTL of the top in
+Verilator, as the sign-off bench does. Four times it loads every line's
+tables, fires a swap and starts a loaded symbol, and then resets the core
+in the middle of that symbol. Two resets are pulses that fall and rise
+between two edges, two hold rst_core_n low at two edges, and the two resets
+of each kind lie one edge apart, so that one of them ends with a line A tone
+and the other with a line B tone in the partitions' tone pipelines. After each reset the
+tables count as unloaded, so the next symbol must carry 2,048 zero beats,
+and any tone left over from the abandoned symbol shows as a wrong beat.
+
+These resets reach the partitions as resets of two and four cycles, which
+is shorter than the tone pipeline, so the reset flushes only part of the
+pipeline from its input. Every pipeline stage must clear its own valid bit.
+The check passes on the RTL, and a copy in which the mapper's odd-tone
+delay stage leaves reset with its valid bit set fails it at beat 0 of the
+first zero symbol. Played one at a time on that copy, the resets at 1,500
+and 2,100 cycles after the strobe fail and the ones a cycle later pass,
+which is why each kind is played at both phases.
+
 Murphi models
 -------------
 
@@ -149,6 +173,9 @@ Known weaknesses
   runs without that level's assertions until a longer reset.
 * The power-up check reads the ports from the release on, not during the
   power-up reset itself, and only with every input idle.
+* The reset_pulse case runs only in ``make check-reset-pulse``, on the RTL.
+  The sign-off command's mutants, coverage and gate simulation do not play
+  it, because the bench is at its limit of twelve runs.
 * The reset synchronizer's retiming stages are shown by the reset_phases
   run only in zero-delay simulation, where no metastability occurs. The
   crossings check of a full sign-off run judges their structure.

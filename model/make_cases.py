@@ -1124,6 +1124,46 @@ def trellis_injection(c):
     c.check(0xFF, cond=(SYMBOL_END, s3), delay=24)
 
 
+@case
+def reset_pulse(c):
+    """Short resets inside loaded symbols at both tone phases; the next symbol is all zeros (make check-reset-pulse)."""
+    c.free = {m.DTU: 1, m.RTX: 1}
+    c.watchdog = 90000
+    epoch = (RELEASE, 0)
+
+    # Pulses shorter than the partitions' tone pipeline, one edge apart, so
+    # that the reset catches line A in one run and line B in the other
+    plans = [
+        dict(fall=200, rise=600, length=0, after=1500, glitch=True),
+        dict(fall=200, rise=600, length=0, after=1501, glitch=True),
+        dict(fall=300, rise=400, length=2, after=2100),
+        dict(fall=300, rise=400, length=2, after=2101),
+    ]
+    for number, plan in enumerate(plans):
+        base = 0x0400 + 0x10 * number
+        tables = table_set(c.rng, [(1, 12)] * m.LINES)
+
+        # zero symbol that loads the count, tables, swap, then a loaded symbol
+        c.check(0xFF, cond=epoch, delay=8)
+        c.load_tables(tables, first_cycle=True)
+        zero = c.strobe(base, cond=epoch, delay=40)
+        c.check(0xFF, cond=(SYMBOL_END, zero), delay=24)
+        sent = arm_swap(c, base + 2, cond=(STROBE, zero), delay=8)
+        supply(c, c.strobes, tables, by_parity())
+        loaded = c.strobe(base + 2, cond=(EVENT, sent), delay=300, gap=4200)
+        c.model.copy_done()
+
+        # short reset in the middle of the loaded symbol
+        released = c.reset((STROBE, loaded), plan["after"], fall=plan["fall"], length=plan["length"],
+                           rise=plan["rise"], glitch=plan.get("glitch", False))
+        epoch = (RELEASE, released)
+
+    # the symbol after the last reset is all zeros too
+    c.check(0xFF, cond=epoch, delay=24)
+    last = c.strobe(0x0500, cond=epoch, delay=40)
+    c.check(0xFF, cond=(SYMBOL_END, last), delay=24)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
