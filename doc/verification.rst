@@ -131,9 +131,9 @@ and any tone left over from the abandoned symbol shows as a wrong beat.
 These resets reach the partitions as resets of two and four cycles, which
 is shorter than the tone pipeline, so the reset flushes only part of the
 pipeline from its input. Every pipeline stage must clear its own valid bit.
-The check passes on the RTL, and a copy in which the mapper's odd-tone
-delay stage leaves reset with its valid bit set fails it at beat 0 of the
-first zero symbol. Played one at a time on that copy, the resets at 1,500
+At commit 832fc9c the check passes on the RTL, and a copy in which the
+mapper's odd-tone delay stage leaves reset with its valid bit set fails it
+at beat 0 of the first zero symbol. Played one at a time on that copy, the resets at 1,500
 and 2,100 cycles after the strobe fail and the ones a cycle later pass,
 which is why each kind is played at both phases.
 

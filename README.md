@@ -71,6 +71,7 @@ and every other input of the flow are the same.
 | Scan | full scan, chains flushed | partition: both chains pass (3,439 stages); top: all twelve chains pass (17,889 stages); each check fails on a cut chain | make line_pair-scan-check, make txenc-scan-check, runs/20 |
 | Four-state reset | no control output unknown | passes at both levels | make check-fourstate, runs/20 |
 | Power-up from random state | no assertion fails, ports open at r+8 | 600 of 600 starts pass (102 fail with the earlier arming) | make check-powerup, commit 92814ab |
+| Short reset inside a loaded symbol | no tone of the abandoned symbol reaches a later one | 4 of 4 resets followed by 2,048 zero beats; the copy with the mapper's odd-tone valid bit set by reset fails at beat 0 | make check-reset-pulse, commit 832fc9c |
 | Flat timing | setup and hold in func and shift at SS and FF, no unconstrained endpoint | func SS setup +5.8 ps, hold +23.1 ps; func FF hold +7.8 ps; shift SS hold +23.1 ps; no unconstrained endpoint (93 tied clock pins of spare flops noted) | make check-flat-timing, runs/20 |
 | Views against flat timing | no crossing read better by more than the tolerance | **fails** at one pin: SS setup at u_pair0/sts_copy_done 46.6 ps against 17.2 ps; SS hold 15.5 ps against 17.2 ps, FF hold 1.9 ps against 9.8 ps; listed in `signoff/pending` | make handoff-compare, runs/20 |
 | RTL against the final netlist | proved or matched | passes at both levels | runs/20, sign-off |
@@ -114,6 +115,10 @@ Both levels pass sign-off. What stays open:
   reset has lasted eight cycles, so a simulation whose first reset is
   shorter runs without them until a longer one. The units read the flag by
   hierarchical name, so a unit can be simulated only inside its level.
+* **Short-reset case outside sign-off.** The case reset_pulse runs only in
+  `make check-reset-pulse`, on the RTL, because the sign-off bench is at its
+  limit of twelve runs. The sign-off command's mutants, coverage and gate
+  simulation do not play it.
 * **Slow view outputs.** The slow view keeps write_timing_model's
   clock-to-output arcs, which lie near the latest arrival, and the top
   reads them for hold at SS too. The view comparison reads hold at SS up to
@@ -186,6 +191,6 @@ stage, and the sign-off runs and the project's checks the rest.
 reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels side by side, the
 partition's flow through placement, `signoff run --early` on both levels,
-the latency and power-up checks on the RTL, each with its failing copy,
-and the floorplan,
-placed-database, spare-cell and withdrawn-shape checks.
+the latency, power-up and short-reset checks on the RTL, each with its
+failing copy, and the floorplan, placed-database, spare-cell and
+withdrawn-shape checks.
